@@ -17,6 +17,7 @@ CLOCK_PERIOD_PS := 13333
 PLATFORM_DIR    := $(FLOW_HOME)/platforms/sky130hd
 SC_LIB_DIR      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 LIB_SLOW        := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_TYPICAL     := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 LIB_FAST        := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_DIR        := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_NAME       := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -34,7 +35,7 @@ LOG_DIR     := $(BUILD_DIR)/logs
 REPORT_DIR  := $(BUILD_DIR)/reports
 
 FLOW_ENV := DESIGN=$(DESIGN) NUM_THREADS=$(NUM_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-            LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
+            LIB_SLOW=$(LIB_SLOW) LIB_TYPICAL=$(LIB_TYPICAL) LIB_FAST=$(LIB_FAST) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
             SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) REPORT_DIR=$(REPORT_DIR) BUILD_DIR=$(BUILD_DIR)
 
 OPENROAD := openroad -exit -no_init
@@ -88,7 +89,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 
 $(STAMP_DIR)/floorplan.sha: $(BUILD_DIR)/1_synth.v $(SRAM_LEF) $(SRAM_LIB) flow-stamp-force
-	$(call write_stamp,$(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) $(SDC_FILES) $(filter-out flow-stamp-force,$^),$(NUM_THREADS) $(LIB_SLOW) $(LIB_FAST) $(shell openroad -version))
+	$(call write_stamp,$(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) $(SDC_FILES) $(filter-out flow-stamp-force,$^),$(NUM_THREADS) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) $(shell openroad -version))
 
 # ------------------------------------------------------------------------------
 # Stages in OpenROAD

@@ -16,11 +16,15 @@ read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(SRAM_LEF)
 
-define_corners slow fast
-read_liberty -corner slow $::env(LIB_SLOW)
-read_liberty -corner slow $::env(SRAM_LIB)
-read_liberty -corner fast $::env(LIB_FAST)
-read_liberty -corner fast $::env(SRAM_LIB)
+# Hold is repaired at the typical corner too, where the tree's spread can
+# differ from both ends (run 13 missed hold by more at tt than at ff).
+define_corners slow typical fast
+read_liberty -corner slow    $::env(LIB_SLOW)
+read_liberty -corner slow    $::env(SRAM_LIB)
+read_liberty -corner typical $::env(LIB_TYPICAL)
+read_liberty -corner typical $::env(SRAM_LIB)
+read_liberty -corner fast    $::env(LIB_FAST)
+read_liberty -corner fast    $::env(SRAM_LIB)
 
 # ------------------------------------------------------------------------------
 # Procedures
