@@ -2,44 +2,76 @@
 Tanigawa-RMAP Integration Notes
 ===============================
 
+**Status.** The figures below are of run 13 (commit f14fb71), taken from its
+final database ``build/rmap_target/6_final.odb`` and from the hand-off views
+that ``make views`` writes from it. The block is not signed off and is still
+being closed: setup misses by 0.70 ns at ss, hold by up to 0.16 ns on scan
+inputs, and the clock tree misses its insertion-delay and skew limits on the
+routed layout (README, open items). Pin positions and supply straps are
+frozen with the outline; timing figures will change with the repair stage
+and the reworked tree. Figures marked *(est.)* rest on the SRAMs'
+typical-only timing view.
+
 1 Block
 =======
 
 Tanigawa-RMAP is the RMAP target of the mass-memory controller. It sits
 between the SpaceFibre lane controllers, which lie across the die to its west,
 and the memory controller, which abuts its east edge. It is one flat hard
-block at an aspect ratio of 3:2. Its outline is locked at RTL freeze, and the
-Tanigawa-RMAP Floorplan gives its present size and pin positions. Two
-revisions are delivered, the base and the later functional change, with the
-same outline, pins and views. The ports and registers are specified in the
-Tanigawa-RMAP Interface Specification, and the structure, floorplan and
-clocking in the Tanigawa-RMAP Specification.
+block of 3,089.36 x 2,061.76 um (3:2, long edges north and south), with its
+outline frozen at RTL freeze. Two revisions are delivered, the base and the
+later functional change, with the same outline, pins and views. The ports and
+registers are specified in the Tanigawa-RMAP Interface Specification, and the
+structure, floorplan and clocking in the Tanigawa-RMAP Specification.
 
 2 Clocks
 ========
 
-The block has two clocks with no phase relation. Their sources and the chip's
-obligations are given below.
+The two clocks have no phase relation. Both enter on met2 pins of the south
+edge.
 
-==========  =====================  ==========================  ==================================================
-Clock       Source                 Frequency                   Pin and targets
-==========  =====================  ==========================  ==================================================
-``clk``     chip clock generator   75 MHz, 25 MHz in shift     south edge within 50 um of the southwest corner,
-                                                               beside the clock generator
-``pclk``    APB clock of the chip  25 MHz, also in shift       south edge, west half
-==========  =====================  ==========================  ==================================================
+=========  =====================  ===================  =============================  ===============
+Clock      Source                 Frequency            Pin centre (section 4)         Pin load
+=========  =====================  ===================  =============================  ===============
+``clk``    chip clock generator   75 MHz, 25 MHz in    x = 36.11 um, y = 0, 36 um     13 fF
+                                  shift                from the southwest corner
+``pclk``   APB clock of the chip  25 MHz, also in      x = 41.63 um, y = 0            148 to 162 fF
+                                  shift
+=========  =====================  ===================  =============================  ===============
 
-Inside the block the ``clk`` insertion delay is at most 3.8 ns and its skew at
-most 0.7 ns over every sink at every corner. The chip's tree should balance the
-memory controller's AXI flops against that insertion delay, because the AXI
-budgets below count from the mean clock arrival at the port registers.
+The port budgets of section 4 count from the mean clock arrival at the
+block's registers. The neighbours' trees (the memory controller's AXI flops,
+the lane controllers' virtual-channel flops, the APB interconnect) balance
+against that mean, given below for each corner. It is the arrival midway
+between early and late, from the block's Liberty views at each corner, which
+carry the least and most as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on the clock pins. Their parasitics are the same as
+sign-off's extraction of this layout.
+
+=============================  =====================  =====================  =====================
+Arrival (ns), run 13           ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
+=============================  =====================  =====================  =====================
+``clk`` mean, 13,853 flops     **3.38**               **1.88**               **1.23**
+``clk`` least to most          2.85 to 4.36           1.60 to 2.38           1.07 to 1.50
+``clk`` at 16 SRAM clock pins  3.02 to 3.72 *(est.)*  1.67 to 2.08           1.11 to 1.35 *(est.)*
+``pclk`` mean, 86 flops        0.63                   0.37                   0.25
+=============================  =====================  =====================  =====================
+
+The limits of the block are 3.8 ns of ``clk`` insertion delay and 0.7 ns of
+skew at every corner. The routed tree misses both at ss (sign-off: 4.43 ns to
+the latest sink, 1.55 ns of skew), so the mean will move when the tree is
+rebuilt. Take the figures from the views of the delivered revision.
 
 3 Resets
 ========
 
 Both resets are active low and may be asserted at any time. The block releases
-each through its own synchronizer. Each must be held low for at least 160 ns,
-and both must be high in scan shift.
+each through its own two-flop synchronizer. Each must be held low for at least
+160 ns, and both must be high in scan shift. The pins are ``rst_n`` at
+x = 38.87 um, beside ``clk``, and ``presetn`` at x = 44.39 um, both on the
+south edge. Only their wire delay to the synchronizers is bounded (13.333 ns,
+no hold check), which the models give as a setup arc to ``clk`` and ``pclk``.
+``rst_n`` loads its driver with 78 to 89 fF.
 
 ``rst_n`` must be the core reset shared by the memory controller and the lane
 controllers' virtual-channel interfaces. A core reset then leaves no partial
@@ -53,31 +85,110 @@ every core reset, and every command is refused until it has.
 ``presetn`` resets only the APB bridge and ``irq``. The core, its
 configuration and any traffic go on.
 
-4 Ports by edge
-===============
+4 Ports and pins
+================
 
-The ports are placed by edge as listed below, each bus in bit order. The
-external delays are the budgets of the neighbour, counted from the mean clock
-arrival at the block's port registers, and every port is registered inside the
-block.
+Every port is registered inside the block. The external delays are the
+budgets of the neighbour, counted from the mean clock arrival of section 2.
 
 ==================================  ===================================  ======================  ================
 Edge                                Ports                                Neighbour               External delay
 ==================================  ===================================  ======================  ================
-West, between the two macro rows    ``sf0`` to ``sf3`` receive and       lane controllers        7.3 ns
+West, central region                ``sf0`` to ``sf3`` receive and       lane controllers        7.3 ns
                                     transmit
-East                                ``axi_*``                            memory controller       5.3 ns
-South, west half                    ``pclk``, ``presetn``, ``apb_*``     APB interconnect        18 ns of 40 ns
+East, central region                AXI write data, write and read       memory controller       5.3 ns
+                                    address
+East, beside the south band         AXI write response and read data     memory controller       5.3 ns
+South, west end                     ``clk``, ``rst_n``, ``pclk``,        clock generator,        --
+                                    ``presetn``                          core reset, APB
+South                               ``apb_*``                            APB interconnect        18 ns of 40 ns
 South                               ``irq``                              interrupt controller    18 ns of 40 ns
 South                               ``scan_*``                           test controller         18 ns of 40 ns
-South                               ``rst_n``                            core reset              --
-South, southwest corner             ``clk``                              clock generator         --
 ==================================  ===================================  ======================  ================
 
-Inputs are characterized with a ``sky130_fd_sc_hd__buf_4`` driver and the
-clocks with a ``sky130_fd_sc_hd__clkbuf_8``. Outputs are characterized with
-20 fF on the SpaceFibre ports and 10 fF on the others. The pin order is written
-by the flow, and make places it in the build output as ``pin_order``.
+Inputs are characterized with a ``sky130_fd_sc_hd__buf_4`` driver and
+outputs with 20 fF on the SpaceFibre ports and 10 fF on the others. The
+Liberty views leave the clock pins undriven. Nothing is on the north edge.
+
+The pins as placed by ``flow/pins.tcl`` are listed below, each bus in bit
+order from bit 0.
+
+.. BEGIN generated pin table
+
+Generated by ``scripts/pin_table.tcl`` from ``6_final.odb`` (``make pin-table``); do not
+edit. Coordinates are pin centres in um from the die's lower-left corner; the
+die is 3,089.36 x 2,061.76 um. West pins lie at x = 0, east pins at
+x = 3,089.36 and south pins at y = 0. Side edges run from north to south,
+the south edge from west to east.
+
+=====  =====  =========  ====  ==========  ========================
+Edge   Layer  Pin (um)   Pins  Pitch (um)  Span along the edge (um)
+=====  =====  =========  ====  ==========  ========================
+West   met3   1.50x0.30   280  2.72        y 1,496.34 to 737.46
+East   met3   1.50x0.30   400  2.72, 1.36  y 1,462.34 to 18.70
+South  met2   0.28x1.50   104  2.76        x 36.11 to 320.39
+=====  =====  =========  ====  ==========  ========================
+
+=====  ==================================================  ====  ======================
+Edge   Ports in placement order                            Pins  First to last pin (um)
+=====  ==================================================  ====  ======================
+West   ``sf0_rx_data[0:31]``                                 32  y 1,496.34 to 1,412.02
+West   ``sf0_rx_eop``, ``sf0_rx_valid``, ``sf0_rx_ready``     3  y 1,409.30 to 1,403.86
+West   ``sf0_tx_data[0:31]``                                 32  y 1,401.14 to 1,316.82
+West   ``sf0_tx_eop``, ``sf0_tx_valid``, ``sf0_tx_ready``     3  y 1,314.10 to 1,308.66
+West   ``sf1_rx_data[0:31]``                                 32  y 1,305.94 to 1,221.62
+West   ``sf1_rx_eop``, ``sf1_rx_valid``, ``sf1_rx_ready``     3  y 1,218.90 to 1,213.46
+West   ``sf1_tx_data[0:31]``                                 32  y 1,210.74 to 1,126.42
+West   ``sf1_tx_eop``, ``sf1_tx_valid``, ``sf1_tx_ready``     3  y 1,123.70 to 1,118.26
+West   ``sf2_rx_data[0:31]``                                 32  y 1,115.54 to 1,031.22
+West   ``sf2_rx_eop``, ``sf2_rx_valid``, ``sf2_rx_ready``     3  y 1,028.50 to 1,023.06
+West   ``sf2_tx_data[0:31]``                                 32  y 1,020.34 to 936.02
+West   ``sf2_tx_eop``, ``sf2_tx_valid``, ``sf2_tx_ready``     3  y 933.30 to 927.86
+West   ``sf3_rx_data[0:31]``                                 32  y 925.14 to 840.82
+West   ``sf3_rx_eop``, ``sf3_rx_valid``, ``sf3_rx_ready``     3  y 838.10 to 832.66
+West   ``sf3_tx_data[0:31]``                                 32  y 829.94 to 745.62
+West   ``sf3_tx_eop``, ``sf3_tx_valid``, ``sf3_tx_ready``     3  y 742.90 to 737.46
+East   ``axi_wdata[0:127]``                                 128  y 1,462.34 to 1,116.90
+East   ``axi_wstrb[0:15]``                                   16  y 1,114.18 to 1,073.38
+East   ``axi_wlast``, ``axi_wvalid``, ``axi_wready``          3  y 1,070.66 to 1,065.22
+East   ``axi_awid[0:3]``                                      4  y 1,062.50 to 1,054.34
+East   ``axi_awaddr[0:39]``                                  40  y 1,051.62 to 945.54
+East   ``axi_awlen[0:7]``                                     8  y 942.82 to 923.78
+East   ``axi_awvalid``, ``axi_awready``                       2  y 921.06 to 918.34
+East   ``axi_arid[0:3]``                                      4  y 915.62 to 907.46
+East   ``axi_araddr[0:39]``                                  40  y 904.74 to 798.66
+East   ``axi_arlen[0:7]``                                     8  y 795.94 to 776.90
+East   ``axi_arvalid``, ``axi_arready``                       2  y 774.18 to 771.46
+East   ``axi_bid[0:3]``                                       4  y 214.54 to 210.46
+East   ``axi_bresp[0:1]``                                     2  y 209.10 to 207.74
+East   ``axi_bvalid``, ``axi_bready``                         2  y 206.38 to 205.02
+East   ``axi_rid[0:3]``                                       4  y 203.66 to 199.58
+East   ``axi_rdata[0:127]``                                 128  y 198.22 to 25.50
+East   ``axi_rresp[0:1]``                                     2  y 24.14 to 22.78
+East   ``axi_rlast``, ``axi_rvalid``, ``axi_rready``          3  y 21.42 to 18.70
+South  ``clk``                                                1  x 36.11
+South  ``rst_n``                                              1  x 38.87
+South  ``pclk``                                               1  x 41.63
+South  ``presetn``                                            1  x 44.39
+South  ``apb_sel``, ``apb_enable``, ``apb_write``             3  x 47.15 to 52.67
+South  ``apb_addr[0:11]``                                    12  x 55.43 to 85.79
+South  ``apb_wdata[0:31]``                                   32  x 88.55 to 174.11
+South  ``apb_rdata[0:31]``                                   32  x 176.87 to 262.43
+South  ``apb_ready``, ``apb_slverr``                          2  x 265.19 to 267.95
+South  ``irq``                                                1  x 270.71
+South  ``scan_en``, ``scan_mode``                             2  x 273.47 to 276.23
+South  ``scan_in[0:7]``                                       8  x 278.99 to 298.31
+South  ``scan_out[0:7]``                                      8  x 301.07 to 320.39
+=====  ==================================================  ====  ======================
+
+====  =====  ======  ==========  ==========  ===================  =================
+Net   Layer  Straps  Width (um)  Pitch (um)  Centre lines (um)    Extent in x (um)
+====  =====  ======  ==========  ==========  ===================  =================
+VGND  met5       75  1.60        27.20       y 24.48 to 2,037.28  16.56 to 3,072.80
+VPWR  met5       75  1.60        27.20       y 38.08 to 2,050.88  16.56 to 3,072.80
+====  =====  ======  ==========  ==========  ===================  =================
+
+.. END generated pin table
 
 5 Memory controller
 ===================
@@ -86,8 +197,8 @@ The AXI4 manager has no AxSIZE, AxBURST, AxLOCK, AxCACHE or AxPROT ports. The
 memory controller ties them at its side. Every burst is INCR (AxBURST = 1) with
 16-byte beats (AxSIZE = 4), and every access is a normal, non-exclusive one
 (AxLOCK = 0). AxCACHE and AxPROT are set at the memory controller as the chip's
-memory map requires. The ID width is clog2 of the window depth, and no two
-commands in flight share an ID.
+memory map requires. The ID width is clog2 of the window depth (4 bits at the
+present 12 entries), and no two commands in flight share an ID.
 
 The block orders overlapping commands itself. It issues an access only after
 the older overlapping access has completed, at its write response or at its
@@ -101,12 +212,20 @@ order and interleaves their read beats.
 6 Power
 =======
 
-The block's supply and ground pins are its met5 straps, which carry only power.
-Its signals use met1 to met4. The chip's grid must join the met5 pins at the
-feed points stated in the Tanigawa-RMAP Floorplan, section 5, because the block's static
-IR drop of at most 3% per rail is analysed from those points alone, with each
-SRAM taken as 8 mW. The chip's own drop to the feed points adds to it, so the
-chip budget must leave the block its 3%.
+The supply pins are the met5 straps of the table in section 4, which carry
+nothing but ``VPWR`` and ``VGND`` and run from the west to the east core edge.
+Signals use met1 to met4, and the LEF abstract obstructs every layer from
+li1 to met5 over the block, up to its top strap. The chip's grid joins the block at both ends of every
+met5 strap and nowhere else. The feed points of the block's static drop
+analysis lie on the strap centre lines 0.8 um inside those ends, at
+x = 17.36 um and x = 3,072.00 um (signoff/rmap_target.feeds.toml, written by
+``make feed-points``).
+
+From those points the block drops 0.44% on ``VPWR`` and 0.43% on ``VGND``
+(run 13) against a limit of 3% per rail, with each SRAM taken as 8 mW
+*(est.)*. The chip's own drop to the feed points adds to it, so the chip
+budget must leave the block its 3%. The block takes 172.5 mW at tt on the
+bench workload, 97.3 mW of it in the SRAMs *(est.)*.
 
 7 Scan
 ======
@@ -115,26 +234,37 @@ The block has eight scan chains. Chains 0 to 6 shift on ``clk`` and chain 7 on
 ``pclk``, and both clocks run at 25 MHz in shift. ``scan_en`` selects shift and
 ``scan_mode`` selects test mode. Both are 0 in functional use, where
 ``scan_out`` is held at 0 by ``scan_mode``, and ``scan_in`` must then be held
-low too, because the functional constraints take it as constant. ``rst_n`` and ``presetn`` must be
-high while the chains shift.
+low too, because the functional constraints take it as constant. The Liberty
+views are of the func mode, so the scan ports have no arcs there; shift is
+given by its SDC view. ``rst_n`` and ``presetn`` must be high while the chains
+shift.
 
 8 Hand-off views
 ================
 
-make builds the views below for each revision.
+``make views`` writes the views below into ``build/rmap_target/views/`` from
+the final database, checks that each exists and is not empty, and reads each
+Liberty view back in a fresh session (about 5 minutes at ``make -j3``). The
+functional change revision's views come from ``make views-eco``, from its own
+build folder (``ECO_BUILD_DIR``).
 
-===========  ================================================================
-View         Content
-===========  ================================================================
-GDS          final layout
-LEF          abstract with pins, obstructions and met5 power pins
-Liberty      timing model per corner: ss_100C_1v60, tt_025C_1v80,
-             ff_n40C_1v95
-Netlist      final Verilog netlist
-SPEF         extracted parasitics per corner
-SDC          constraints per mode: func and shift
-Pin order    ``pin_order`` in the build output, written by the flow
-===========  ================================================================
+=============================  ===================================================================
+View                           Content
+=============================  ===================================================================
+``rmap_target.gds``            final layout, streamed from the final DEF
+``rmap_target.lef``            abstract (``write_abstract_lef -bloat_occupied_layers``): pins,
+                               met5 supply pins, obstructions on every layer
+``rmap_target_<corner>.lib``   timing model (``write_timing_model``) at ss_100C_1v60,
+                               tt_025C_1v80 and ff_n40C_1v95, each in a session of its own with
+                               only that corner's libraries and parasitics, from the func mode
+                               without a driving cell on the clocks
+``rmap_target.v``              final Verilog netlist, with fill and tap instances
+``rmap_target_<corner>.spef``  parasitics at each corner: the kit's OpenRCX rules (max, nom, min)
+                               and its via resistances, as sign-off extracts them
+``rmap_target_<mode>.sdc``     constraints of func and shift, as read on the final layout at all
+                               three corners and written with every name resolved
+=============================  ===================================================================
 
-The SRAMs have a typical timing view only. Arcs of the block's Liberty models
-that pass through them carry a 10% derate and are estimates.
+No port arc of the Liberty views passes through an SRAM. The SRAMs enter
+them only as loads of their clock leaves, taken from the typical view at
+every corner.

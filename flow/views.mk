@@ -106,3 +106,13 @@ ifneq ($(ECO_BUILD_DIR),$(BUILD_DIR))
 $(eval $(call views_rules,views-eco,$(DESIGN),$(ECO_BUILD_DIR),$(ECO_BUILD_DIR)/6_final.odb))
 endif
 
+# ------------------------------------------------------------------------------
+# Pin table of the integration notes
+# ------------------------------------------------------------------------------
+
+.PHONY: pin-table
+pin-table: $(BUILD_DIR)/6_final.odb scripts/pin_table.tcl
+	@mkdir -p $(LOG_DIR)
+	INPUT=$< DOC=doc/integration.rst $(OPENROAD) scripts/pin_table.tcl > $(LOG_DIR)/pin_table.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/pin_table.log; exit 1; }
+	@grep "^pin_table:" $(LOG_DIR)/pin_table.log
