@@ -30,7 +30,7 @@ Memory side                    AXI4 manager, 128-bit data, 40-bit address
 Commands                       reads and writes, incrementing, 0 to 1,024 bytes
 Transaction window             WINDOW_DEPTH entries, 12 chosen (12 to 20 allowed)
 Buffers                        2 groups of 4 macros, each 32 pages of 256 bytes
-Standard cells                 about 38,000
+Standard cells                 76,000 planned (38,000 first estimate)
 Core                           about 2,954 um x 1,970 um at the planned cell area
 =============================  ==================================================
 
@@ -88,14 +88,37 @@ Synchronizers and clock gates  ``rmap_sync``,              two-flop wrappers and
                                ``rmap_clock_gate``
 =============================  ==========================  ===============================================  =========
 
-The total is about 38,300 cells. One window entry costs about 800 cells, so
-the allowed range of 12 to 20 entries moves the total by about 3,200 cells
-either way. WINDOW_DEPTH is set after the trial synthesis to the value from 12
-to 20 whose cell count comes nearest 38,000. The first synthesis in the flow's
-mapping gave 82,633 cells at 16 entries and 76,266 at 12 (runs table, run 01),
-about twice the estimate, so WINDOW_DEPTH is 12. The entry index width I is
-clog2(WINDOW_DEPTH), which is 4 for 12 to 16 entries and 5 for 17 to 20, and
-sets the width of the AXI IDs.
+The total of the first estimate is about 38,300 cells, at about 800 cells
+for each window entry. WINDOW_DEPTH is set after the trial synthesis to the
+value from 12 to 20 whose cell count comes nearest the estimate.
+
+The planned size is corrected from the first synthesis in the flow's mapping
+(runs table, run 01), which is the size that the sign-off limits hold. The
+table below gives the figures behind the correction.
+
+=======================================  =============  ==========================
+Quantity                                 Estimate       First synthesis
+=======================================  =============  ==========================
+Cells at 12 window entries               about 35,100   76,266
+Cells at 16 window entries               about 38,300   82,633
+Cells for each window entry              about 800      about 1,590
+Flops (all with a scan twin)             not counted    13,939
+Planned size                             38,000         76,000 at 12 entries
+=======================================  =============  ==========================
+
+Three mapping choices set the count. Flops are limited to those with a scan
+twin of the same drive, and the enable flops are left out because their scan
+twin costs 0.4 ns at ss, so every register with an enable takes its hold
+mux as two or three small gates. Synthesis
+maps for delay at the slow corner, which gives mainly two-input gates of the
+smallest drive (nand2_1, o21ai_0 and nor2_1 make up 45% of the cells). Half
+adders, full adders and inverting muxes are left out of the mapping. The
+estimate counted neither the enable logic of each flop nor the mapping, so
+each window entry, whose state is mostly registers with enables, came out
+twice as large. No depth in the allowed range comes near 38,000, so
+WINDOW_DEPTH is 12, the smallest. The entry index width I is clog2
+(WINDOW_DEPTH), which is 4 for 12 to 16 entries and 5 for 17 to 20, and sets
+the width of the AXI IDs.
 
 3.2 Command pipeline
 --------------------
