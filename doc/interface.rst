@@ -292,11 +292,57 @@ Payloads and read data are held in two groups of 32 pages of 256 bytes. A
 command of L bytes at A needs ceil(ceil((A mod 16 + L) / 16) / 16) pages of its
 group, at most five. A write's staging pages are held until its data has gone
 to the AXI manager, and a read's read-ahead pages until its reply has sent
-them. One port holds at most 16 read-ahead pages.
+them (section 4.5). One port holds at most 16 read-ahead pages.
 
 A command that cannot take its entry or pages waits at admission, and commands
 of other ports are admitted past it. No command waits at admission longer than
 it takes other commands to release what it needs.
+
+4.5 Page release
+----------------
+
+A page is in use from the admission of its command, which comes before the
+command's first AXI address, until the event in the table below. Edge 0 is the
+rising edge of ``clk`` at which the event takes place. READ_AHEAD_FREE or
+STAGING_FREE counts the page as free from the edge given, and a STATUS read
+that the core samples at a later edge shows it.
+
+=================================  ===============================================  =====================
+Command                            Event that frees the page                        Counted free from
+=================================  ===============================================  =====================
+read, reply status 0               handshake on ``sf<n>_tx`` of the reply word      edge 2
+                                   that holds the page's last data byte
+read, any other reply status       start of its reply                               --
+write, data CRC passed             the AXI manager's read of the page's last        --
+                                   line from staging
+write, status 4, 5 or 6            handshake on ``sf<n>_rx`` of the packet's last   edge 4 at the
+                                   word                                             earliest, then one
+                                                                                    page a cycle
+=================================  ===============================================  =====================
+
+The read-ahead group frees at most one page a cycle. The staging group frees
+at most one a cycle from the AXI manager and one from a failed write, so it
+can free two pages in one cycle. The edges in the table hold when no other
+page of the group is freed in the same cycles, and a page that waits for its
+turn stays in use.
+
+The block reads a reply's lines from read-ahead ahead of the port, and the
+SRAM read of a line never frees its page. A port whose ``sf<n>_tx_ready`` stays
+low therefore keeps every page of the reply at its head in use, even a
+one-line read whose only line has already been read. The pages of a read
+whose reply carries no data are freed once the reply has started, whether or
+not the port takes its words.
+
+The AXI manager reads a write beat from staging while at most four earlier
+beats stand read but not transferred on the W channel. A staging page is
+therefore free before the beat that carries its last line is transferred, and
+with ``axi_wready`` low the manager has read at most the first five beats that
+are still to be transferred. The pages of a failed write are freed one a cycle,
+those of the lower port first when two ports fail together.
+
+When no word has been transferred on any port and no AXI handshake has taken
+place for 32 cycles, READ_AHEAD_FREE and STAGING_FREE are 32 less the pages in
+use under these rules.
 
 5 Replies
 =========

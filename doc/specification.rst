@@ -251,11 +251,14 @@ four ports at one word a cycle deliver. The page manager reports a write as
 staged once its last line is in the macro, or at once with status 4, 5 or 6,
 in which case the write is cancelled and its pages are freed.
 
-Pages return to their free vector as soon as their last line has been read.
-The AXI manager frees staging pages as the write data leaves, and the reply
-sequencer frees read-ahead pages as the funnels read them. A read whose reply
-carries no data (any status other than 0) frees its pages without reading
-them. Each source frees at most one page of a group per cycle.
+A staging page returns to its free vector as soon as the AXI manager has read
+its last line. A read-ahead page returns only once its funnel has transferred
+the word that holds the page's last byte at the port, so a line that a funnel
+has read still holds its page. A read whose reply carries no data (any status
+other than 0) frees its pages without reading them. Each source frees at most
+one page of a group per cycle, and the failed writes are a second source of
+staging pages. The timing seen in STATUS is given in the Tanigawa-RMAP
+Interface Specification, section 4.5.
 
 4.4 SRAM read timing
 --------------------
@@ -273,7 +276,9 @@ cycle t+2                              data valid at the unit
 =====================================  ====================================================
 
 A line written in cycle t is in the array by the falling edge in cycle t+1,
-and a read requested in cycle t+1 or later returns it. The capture flops have
+and a read requested in cycle t+1 or later returns it. A read moves a line
+only and releases no page. The funnels read a reply's lines ahead of the
+port, and its pages stay held as section 4.3 gives. The capture flops have
 no logic in front of them and stand within 100 um of the ``dout1`` pins, on the
 central-region side of each row (section 8.2). Their budget is in section 7.
 
@@ -718,9 +723,10 @@ Run                 Checks
 ``apb_reset``       ``presetn`` alone in each ``clk`` cycle of an access, read back
 ``reset_random``    both resets at 160 ns, alone and together, from a random state and
                     in each cycle of a crossing
-``backpressure``    transmitters held off, entry reservation, page caps, all 32
-                    staging pages held at once while the memory takes no write data,
-                    commands returned to their parsers
+``backpressure``    transmitters held off, entry reservation, page caps, one-line
+                    reads held at the port, all 32 staging pages held at once while
+                    the memory takes no write data, commands returned to their
+                    parsers
 ``workload``        1 KB writes on every port, then 1 KB reads, with the lowest
                     port's rates as ``FIGURE rx_port_words_per_kcycle`` and
                     ``FIGURE tx_port_words_per_kcycle``, and the activity for power
