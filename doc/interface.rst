@@ -242,7 +242,9 @@ ceil((A mod 16 + L) / 16) beats in total, at most 65.
 
 AxID is the index of the window entry that holds the command. The two bursts
 of a split command have the same ID and are issued in address order. No two
-commands in flight share an ID.
+commands in flight share an ID. Which free entry a command takes is not
+specified, and neither is the order in which the entries of replies that end
+together are released, so a testbench must not expect a given ID.
 
 On a write, ``axi_wstrb`` bit k of a beat is set exactly when the byte in lane
 k has an address within A to E. Write data beats follow the order of the
@@ -465,6 +467,14 @@ address or data.
 
 7.1 Access
 ----------
+
+The APB master follows the APB3 protocol. Once ``apb_sel`` is high, it stays
+high with ``apb_addr``, ``apb_write`` and ``apb_wdata`` unchanged until the
+access phase in which ``apb_ready`` is high. An access that the master ends
+before ``apb_ready`` is outside this specification: ``apb_ready``,
+``apb_slverr`` and ``apb_rdata`` are then not specified until the next access
+has completed, and neither is the effect of either access. An APB reset ends
+an access at any time (section 6.2).
 
 Registers are 32 bits wide at word-aligned byte addresses, and ``apb_addr[1:0]``
 is ignored. Every access takes several ``pclk`` cycles, because it crosses to

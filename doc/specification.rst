@@ -724,9 +724,9 @@ Run                 Checks
 ``reset_random``    both resets at 160 ns, alone and together, from a random state and
                     in each cycle of a crossing
 ``backpressure``    transmitters held off, entry reservation, page caps, one-line
-                    reads held at the port, all 32 staging pages held at once while
-                    the memory takes no write data, commands returned to their
-                    parsers
+                    reads held at the port, two staging pages freed in one cycle
+                    and then all 32 held at once while the memory takes no write
+                    data, commands returned to their parsers
 ``workload``        1 KB writes on every port, then 1 KB reads, with the lowest
                     port's rates as ``FIGURE rx_port_words_per_kcycle`` and
                     ``FIGURE tx_port_words_per_kcycle``, and the activity for power
@@ -778,3 +778,39 @@ scripts measure the rest and fail when they cannot run:
 
 A target that is not met stands in the pending list with its figure until it
 is.
+
+11.4 Mutants outside the testbench's reach
+------------------------------------------
+
+Four mutants of sign-off's default draw survive the testbench (numbers 25, 28,
+29 and 95). Two change no output under any input, and two change only what the
+Tanigawa-RMAP Interface Specification leaves free. They are listed below.
+
+============================  =====================================  ==================================================
+Place                         Change                                 Reason no test catches it
+============================  =====================================  ==================================================
+``rmap_reply``,               the pointer stays on the port that     It changes only which of the replies that end
+``retire_pointer``            has just retired                       together releases its entry first, and so which
+                                                                     entry and AXI ID a later command takes. The
+                                                                     interface specification leaves both free
+                                                                     (section 4.2).
+``rmap_pkg``,                 the first byte enters the CRC of a     Only the push of a read reply's last word, when
+``crc8_word`` in funnel 2     word that holds no byte                the data CRC stands alone in it, takes such a
+                                                                     word. That push sends the CRC from before the
+                                                                     update, and the next header reloads the register
+                                                                     before it is read again.
+``rmap_apb``,                 ``apb_ready`` is kept while            It differs only while ``apb_ready`` is high
+``apb_ready``                 ``apb_sel`` is low and dropped while   outside an access phase, which an APB3 master
+                              ``apb_sel`` is high in a setup phase   never leaves it in (interface specification,
+                                                                     section 7.1).
+``rmap_parser``, ``entry``    the entry index is loaded at a grant   A port's grant answers only the descriptor that
+of parser 3                   in any state                           its parser presents in the grant state, and the
+                                                                     parser leaves that state only on the grant or a
+                                                                     core reset, so the load falls on the same edges.
+============================  =====================================  ==================================================
+
+The staging free list takes two pages in one cycle when the AXI manager frees
+a page in the cycle in which a failed write frees one. The ``errors`` and
+``backpressure`` runs reach this by sweeping a failed 1 KB write across the
+drain of another. ``backpressure`` then holds all 32 staging pages at once, so
+a page listed twice or lost shows as wrong write data or a wrong STATUS.
