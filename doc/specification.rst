@@ -708,16 +708,19 @@ Run                 Checks
                     aligned and unaligned, 4 KB splits, register reads including STATUS
 ``errors``          header, address, refusal and data errors, staging pages of a
                     cancelled write freed while another write drains, counters and
-                    IRQ_STATUS
+                    IRQ_STATUS, HEADER_ERRORS up to and held at 0xFFFF with four
+                    events a cycle
 ``ordering``        overlapping commands across ports, lockstep short writes read back,
-                    completion and cancel in the admission cycle, overwrite while a
-                    read reply leaves
+                    four ports' last lines waiting for the staging arbiter as their
+                    data ends, completion and cancel in the admission cycle,
+                    overwrite while a read reply leaves
 ``authorization``   ranges and commits under traffic, a command in A1 at a commit,
                     end address past the 40-bit space
 ``axi_errors``      read errors on the first, a middle and the last beat and on the
                     second burst of a split, write errors
-``ack_latency``     back-to-back write responses for four ports and acknowledgments
-                    behind read replies, with ``FIGURE ack_latency_cycles``
+``ack_latency``     back-to-back write responses for four ports, acknowledgments
+                    behind read replies, a read reply passed over while three
+                    acknowledgments start, with ``FIGURE ack_latency_cycles``
 ``core_reset``      ``rst_n`` alone across commands and replies, APB accesses around
                     it, accesses in the first cycle after it, configuration reload
 ``apb_reset``       ``presetn`` alone in each ``clk`` cycle of an access, read back
