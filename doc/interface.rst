@@ -304,7 +304,8 @@ it takes other commands to release what it needs.
 ----------------
 
 A page is in use from the admission of its command, which comes before the
-command's first AXI address, until the event in the table below. Edge 0 is the
+command's first AXI address, until the event in the table below. Refused and
+zero-length commands take no page. Edge 0 is the
 rising edge of ``clk`` at which the event takes place. READ_AHEAD_FREE or
 STAGING_FREE counts the page as free from the edge given, and a STATUS read
 that the core samples at a later edge shows it.
@@ -314,7 +315,7 @@ Command                            Event that frees the page                    
 =================================  ===============================================  =====================
 read, reply status 0               handshake on ``sf<n>_tx`` of the reply word      edge 2
                                    that holds the page's last data byte
-read, any other reply status       start of its reply                               --
+read with an AXI error, status 1   start of its reply                               --
 write, data CRC passed             the AXI manager's read of the page's last        --
                                    line from staging
 write, status 4, 5 or 6            handshake on ``sf<n>_rx`` of the packet's last   edge 4 at the
