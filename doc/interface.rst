@@ -242,7 +242,9 @@ ceil((A mod 16 + L) / 16) beats in total, at most 65.
 
 AxID is the index of the window entry that holds the command. The two bursts
 of a split command have the same ID and are issued in address order. No two
-commands in flight share an ID.
+commands in flight share an ID. Which free entry a command takes is not
+specified, and neither is the order in which the entries of replies that end
+together are released, so a testbench must not expect a given ID.
 
 On a write, ``axi_wstrb`` bit k of a beat is set exactly when the byte in lane
 k has an address within A to E. Write data beats follow the order of the
@@ -292,11 +294,58 @@ Payloads and read data are held in two groups of 32 pages of 256 bytes. A
 command of L bytes at A needs ceil(ceil((A mod 16 + L) / 16) / 16) pages of its
 group, at most five. A write's staging pages are held until its data has gone
 to the AXI manager, and a read's read-ahead pages until its reply has sent
-them. One port holds at most 16 read-ahead pages.
+them (section 4.5). One port holds at most 16 read-ahead pages.
 
 A command that cannot take its entry or pages waits at admission, and commands
 of other ports are admitted past it. No command waits at admission longer than
 it takes other commands to release what it needs.
+
+4.5 Page release
+----------------
+
+A page is in use from the admission of its command, which comes before the
+command's first AXI address, until the event in the table below. Refused and
+zero-length commands take no page. Edge 0 is the
+rising edge of ``clk`` at which the event takes place. READ_AHEAD_FREE or
+STAGING_FREE counts the page as free from the edge given, and a STATUS read
+that the core samples at a later edge shows it.
+
+=================================  ===============================================  =====================
+Command                            Event that frees the page                        Counted free from
+=================================  ===============================================  =====================
+read, reply status 0               handshake on ``sf<n>_tx`` of the reply word      edge 2
+                                   that holds the page's last data byte
+read with an AXI error, status 1   start of its reply                               --
+write, data CRC passed             the AXI manager's read of the page's last        --
+                                   line from staging
+write, status 4, 5 or 6            handshake on ``sf<n>_rx`` of the packet's last   edge 4 at the
+                                   word                                             earliest, then one
+                                                                                    page a cycle
+=================================  ===============================================  =====================
+
+The read-ahead group frees at most one page a cycle. The staging group frees
+at most one a cycle from the AXI manager and one from a failed write, so it
+can free two pages in one cycle. The edges in the table hold when no other
+page of the group is freed in the same cycles, and a page that waits for its
+turn stays in use.
+
+The block reads a reply's lines from read-ahead ahead of the port, and the
+SRAM read of a line never frees its page. A port whose ``sf<n>_tx_ready`` stays
+low therefore keeps every page of the reply at its head in use, even a
+one-line read whose only line has already been read. The pages of a read
+whose reply carries no data are freed once the reply has started, whether or
+not the port takes its words.
+
+The AXI manager reads a write beat from staging while at most four earlier
+beats stand read but not transferred on the W channel. A staging page is
+therefore free before the beat that carries its last line is transferred, and
+with ``axi_wready`` low the manager has read at most the first five beats that
+are still to be transferred. The pages of a failed write are freed one a cycle,
+those of the lower port first when two ports fail together.
+
+When no word has been transferred on any port and no AXI handshake has taken
+place for 32 cycles, READ_AHEAD_FREE and STAGING_FREE are 32 less the pages in
+use under these rules.
 
 5 Replies
 =========
@@ -419,6 +468,14 @@ address or data.
 
 7.1 Access
 ----------
+
+The APB master follows the APB3 protocol. Once ``apb_sel`` is high, it stays
+high with ``apb_addr``, ``apb_write`` and ``apb_wdata`` unchanged until the
+access phase in which ``apb_ready`` is high. An access that the master ends
+before ``apb_ready`` is outside this specification: ``apb_ready``,
+``apb_slverr`` and ``apb_rdata`` are then not specified until the next access
+has completed, and neither is the effect of either access. An APB reset ends
+an access at any time (section 6.2).
 
 Registers are 32 bits wide at word-aligned byte addresses, and ``apb_addr[1:0]``
 is ignored. Every access takes several ``pclk`` cycles, because it crosses to

@@ -274,11 +274,14 @@ four ports at one word a cycle deliver. The page manager reports a write as
 staged once its last line is in the macro, or at once with status 4, 5 or 6,
 in which case the write is cancelled and its pages are freed.
 
-Pages return to their free vector as soon as their last line has been read.
-The AXI manager frees staging pages as the write data leaves, and the reply
-sequencer frees read-ahead pages as the funnels read them. A read whose reply
-carries no data (any status other than 0) frees its pages without reading
-them. Each source frees at most one page of a group per cycle.
+A staging page returns to its free vector as soon as the AXI manager has read
+its last line. A read-ahead page returns only once its funnel has transferred
+the word that holds the page's last byte at the port, so a line that a funnel
+has read still holds its page. A read whose reply carries no data (any status
+other than 0) frees its pages without reading them. Each source frees at most
+one page of a group per cycle, and the failed writes are a second source of
+staging pages. The timing seen in STATUS is given in the Tanigawa-RMAP
+Interface Specification, section 4.5.
 
 4.4 SRAM read timing
 --------------------
@@ -296,7 +299,9 @@ cycle t+2                              data valid at the unit
 =====================================  ====================================================
 
 A line written in cycle t is in the array by the falling edge in cycle t+1,
-and a read requested in cycle t+1 or later returns it. The capture flops have
+and a read requested in cycle t+1 or later returns it. A read moves a line
+only and releases no page. The funnels read a reply's lines ahead of the
+port, and its pages stay held as section 4.3 gives. The capture flops have
 no logic in front of them and stand within 100 um of the ``dout1`` pins, on the
 central-region side of each row (section 8.2). Their budget is in section 7.
 
@@ -726,24 +731,28 @@ Run                 Checks
                     aligned and unaligned, 4 KB splits, register reads including STATUS
 ``errors``          header, address, refusal and data errors, staging pages of a
                     cancelled write freed while another write drains, counters and
-                    IRQ_STATUS
+                    IRQ_STATUS, HEADER_ERRORS up to and held at 0xFFFF with four
+                    events a cycle
 ``ordering``        overlapping commands across ports, lockstep short writes read back,
-                    completion and cancel in the admission cycle, overwrite while a
-                    read reply leaves
+                    four ports' last lines waiting for the staging arbiter as their
+                    data ends, completion and cancel in the admission cycle,
+                    overwrite while a read reply leaves
 ``authorization``   ranges and commits under traffic, a command in A1 at a commit,
                     end address past the 40-bit space
 ``axi_errors``      read errors on the first, a middle and the last beat and on the
                     second burst of a split, write errors
-``ack_latency``     back-to-back write responses for four ports and acknowledgments
-                    behind read replies, with ``FIGURE ack_latency_cycles``
+``ack_latency``     back-to-back write responses for four ports, acknowledgments
+                    behind read replies, a read reply passed over while three
+                    acknowledgments start, with ``FIGURE ack_latency_cycles``
 ``core_reset``      ``rst_n`` alone across commands and replies, APB accesses around
                     it, accesses in the first cycle after it, configuration reload
 ``apb_reset``       ``presetn`` alone in each ``clk`` cycle of an access, read back
 ``reset_random``    both resets at 160 ns, alone and together, from a random state and
                     in each cycle of a crossing
-``backpressure``    transmitters held off, entry reservation, page caps, all 32
-                    staging pages held at once while the memory takes no write data,
-                    commands returned to their parsers
+``backpressure``    transmitters held off, entry reservation, page caps, one-line
+                    reads held at the port, two staging pages freed in one cycle
+                    and then all 32 held at once while the memory takes no write
+                    data, commands returned to their parsers
 ``workload``        1 KB writes on every port, then 1 KB reads, with the lowest
                     port's rates as ``FIGURE rx_port_words_per_kcycle`` and
                     ``FIGURE tx_port_words_per_kcycle``, and the activity for power
@@ -795,3 +804,39 @@ scripts measure the rest and fail when they cannot run:
 
 A target that is not met stands in the pending list with its figure until it
 is.
+
+11.4 Mutants outside the testbench's reach
+------------------------------------------
+
+Four mutants of sign-off's default draw survive the testbench (numbers 25, 28,
+29 and 95). Two change no output under any input, and two change only what the
+Tanigawa-RMAP Interface Specification leaves free. They are listed below.
+
+============================  =====================================  ==================================================
+Place                         Change                                 Reason no test catches it
+============================  =====================================  ==================================================
+``rmap_reply``,               the pointer stays on the port that     It changes only which of the replies that end
+``retire_pointer``            has just retired                       together releases its entry first, and so which
+                                                                     entry and AXI ID a later command takes. The
+                                                                     interface specification leaves both free
+                                                                     (section 4.2).
+``rmap_pkg``,                 the first byte enters the CRC of a     Only the push of a read reply's last word, when
+``crc8_word`` in funnel 2     word that holds no byte                the data CRC stands alone in it, takes such a
+                                                                     word. That push sends the CRC from before the
+                                                                     update, and the next header reloads the register
+                                                                     before it is read again.
+``rmap_apb``,                 ``apb_ready`` is kept while            It differs only while ``apb_ready`` is high
+``apb_ready``                 ``apb_sel`` is low and dropped while   outside an access phase, which an APB3 master
+                              ``apb_sel`` is high in a setup phase   never leaves it in (interface specification,
+                                                                     section 7.1).
+``rmap_parser``, ``entry``    the entry index is loaded at a grant   A port's grant answers only the descriptor that
+of parser 3                   in any state                           its parser presents in the grant state, and the
+                                                                     parser leaves that state only on the grant or a
+                                                                     core reset, so the load falls on the same edges.
+============================  =====================================  ==================================================
+
+The staging free list takes two pages in one cycle when the AXI manager frees
+a page in the cycle in which a failed write frees one. The ``errors`` and
+``backpressure`` runs reach this by sweeping a failed 1 KB write across the
+drain of another. ``backpressure`` then holds all 32 staging pages at once, so
+a page listed twice or lost shows as wrong write data or a wrong STATUS.
