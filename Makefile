@@ -15,6 +15,7 @@ all: place
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
