@@ -11,7 +11,9 @@ through it (area and tracks against the floorplan, budgets across boundaries
 and corners, clock, power and the design's own hazards) and reported only
 faults that they could show with a failing case. The plan was then fixed.
 The later changes to admission, ordering and reset were reviewed the same way,
-and their cases are R1 to R6.
+and their cases are R1 to R6. The starvation cases of the read-reserve rule
+of the ECO revision (L5) were worked through on its RTL and bench, and are E1
+to E3.
 
 2 Findings
 ==========
@@ -75,8 +77,8 @@ L4    An AXI read error on a late beat arrives        serious     A read reply s
       after the reply header has left with status                 in read-ahead, and its status reports the
       0, so bad data carries a good data CRC.                     error. The throughput goal is kept with it.
 
-L5    Under the later read-reserve rule, three        serious,    None to the rule, which is the customer's.      testbench of the later revision
-      ports streaming 1 KB reads keep four or fewer   later                                                       (planned)
+L5    Under the later read-reserve rule, three        serious,    None to the rule, which is the customer's.      E1 and E2, runs of the ECO
+      ports streaming 1 KB reads keep four or fewer   later                                                       revision's bench
       pages free and a one-page read of a port        revision    The 16-page port cap bounds the second case,
       with no outstanding reply waits for as long                 and the first is a stated outcome of the
       as they run. A port held off on transmit                    rule.
@@ -146,4 +148,24 @@ R6    The later read-reserve rule needs the port of   serious,    This revision 
       the oldest outstanding reply, but the plan      later       valid bit and shows both in STATUS.             rule belongs to the later
       kept the oldest entry, which may owe no         revision                                                    revision
       reply.
+
+E1    Under the read-reserve rule of the ECO          serious,    None to the rule, which is the customer's,      ``reserve_streams`` (rule on)
+      revision, ports 0 to 2 stream 1 KB reads and    ECO         and a stated outcome (Tanigawa-RMAP             and ``reserve_off`` (rule off)
+      keep four or fewer pages free, and the claim    revision    Specification, section 10.1). The claims
+      of a read short of pages passes among them.                 pass among the streaming ports, so the read
+      A one-page read of port 3, which holds no                   of port 3 goes in only after their last
+      reply, waits until their last read is                       read: 2,195 cycles in the run, against 225
+      admitted.                                                   with the rule off.
+
+E2    Port 0, held off on transmit, holds the         serious,    The 16-page port cap stops port 0 at the        ``reserve_held_off``
+      oldest reply and takes the last four pages.     ECO         last pages, and the other ports' reads go in
+      The other ports' reads wait while four or       revision    once the other replies have freed more than
+      fewer are free, and without a cap port 0                    four pages (after 335 words of port 1 in the
+      would take each page as it is freed.                        run).
+
+E3    A read of port 2, short of pages, claims the    minor,      None: the claim keeps a port from losing        ``reserve_rule``
+      next ones. While four or fewer are free the     ECO         every release (run 10) and goes first, and
+      rule holds it and its claim holds the           revision    the holder waits only until more than four
+      holder's read, so no read takes pages until                 pages are free. Stated as outcome 3 in the
+      more than four are free.                                    specification, section 10.1.
 ====  ==============================================  ==========  ==============================================  ================================

@@ -456,7 +456,8 @@ Address            Name             Access  Reset         Contents
 =================  ===============  ======  ============  ==========================================
 
 READ_RESERVE_ENABLE is reserved in the base revision: it reads as 0 and writes
-to it are ignored. The counters are 16 bits wide in [15:0], stop at 0xFFFF, and
+to it are ignored. In the ECO revision it resets to 1 and enables the rule of
+section 8. The counters are 16 bits wide in [15:0], stop at 0xFFFF, and
 are cleared by any write (RC). A counter and its IRQ_STATUS bit count each event
 once, in the cycle that it is decided.
 
@@ -492,3 +493,69 @@ command's access is set and BASE <= A and E <= LIMIT, both inclusive. A range
 whose base is above its limit allows nothing. The active ranges reset to
 disabled, so every command is refused until software has written and committed
 a range.
+
+8 ECO revision
+==============
+
+8.1 Scope
+---------
+
+The ECO revision (``rmap_target_eco``) differs from the base revision only by
+the register bit and the admission rule of this section. Its ports, packets,
+replies, other registers and resets are those of sections 2 to 7. The base
+revision has none of this section: READ_RESERVE_ENABLE reads as 0 there, a
+write to it is ignored, and no read waits for the rule.
+
+8.2 Register
+------------
+
+=================  ===============  ======  ============  ==========================================
+Address            Name             Access  Reset         Contents
+=================  ===============  ======  ============  ==========================================
+0x004              CONFIG           RW      0x000100FE    LOGICAL_ADDRESS [7:0], KEY [15:8],
+                                                          READ_RESERVE_ENABLE [16]
+=================  ===============  ======  ============  ==========================================
+
+READ_RESERVE_ENABLE, bit 16 of CONFIG, is read and write and is set by a core
+reset like the other fields of CONFIG, so the rule is on until software
+clears it. A write to CONFIG writes all three fields: software that sets the
+logical address or the key writes bit 16 with the value it wants. Bits 31:17
+still read as 0. A change of the bit applies to admissions one ``clk`` cycle
+after CONFIG has taken it.
+
+8.3 Admission rule
+------------------
+
+While READ_RESERVE_ENABLE is set and four or fewer read-ahead pages are free
+(STATUS.READ_AHEAD_FREE at 4 or below), a read that needs pages, one of
+length 1 or more that passes the checks of section 3.4, is admitted only if
+its port holds the oldest outstanding reply, that is the port in
+STATUS.OLDEST_REPLY_PORT while STATUS.OLDEST_REPLY_VALID is 1. Other such
+reads wait at admission, and commands of other ports are admitted past them.
+Writes, refused commands and zero-length reads are never held by the rule. A
+read of the holder is still subject to section 4.4: it needs its pages within
+its port's cap, and it waits like any other read while an earlier read of
+another port, short of pages, waits for them.
+
+The rule changes the last sentence of section 4.4: a read can wait at
+admission for as long as other ports keep four or fewer read-ahead pages
+free, and that time is not bounded by the release of what it needs. Three
+ports that stream 1 KB reads can hold a one-page read of the fourth port for
+as long as they stream. A port that holds the oldest reply while its
+transmitter is held off takes pages only up to its cap of 16, and the others'
+reads go in once the other ports' replies have freed more than four pages. A
+read of five pages is never admitted while four or fewer are free, with or
+without the rule.
+
+8.4 What is seen at the ports
+-----------------------------
+
+A read that the rule holds is received in full and then stays in its port's
+parser. Its port takes at most two words of the next packet, into the
+receive register and its skid buffer, and then holds ``sf<n>_rx_ready`` low.
+The read makes no AXI request and no reply, takes no entry (STATUS.WINDOW_USED
+does not count it) and no page, and counts no event and no interrupt. Meanwhile
+STATUS shows READ_AHEAD_FREE at 4 or below and OLDEST_REPLY_PORT naming
+another port, or OLDEST_REPLY_VALID at 0. Once the read is admitted, its
+port takes the rest of the next packet and the read completes as in section 4,
+with its reply in the admission order of its port.

@@ -685,6 +685,125 @@ RTL and scripts stay as they are. The change is a patch applied to a copy and
 a script on the frozen database, with its own sign-off configuration holding
 the same limits, a frozen table and its own tests.
 
+10.1 The ECO revision
+---------------------
+
+The ECO revision, ``rmap_target_eco``, is the base RTL with ``eco/rtl.patch``
+applied, and its bench is the base bench with ``eco/tb.patch`` applied. ``make
+eco-sources`` applies both to copies under ``build/eco/src`` and writes the
+revision's design file, ``make eco-bench`` runs its bench, and
+``signoff/rmap_target_eco.toml`` holds its sign-off configuration. The base
+revision has none of what follows: its RTL, scripts, bench and sign-off
+configuration are unchanged.
+
+CONFIG.READ_RESERVE_ENABLE is bit 16 of CONFIG, read and write, reset to 1 by
+``rst_n`` (Tanigawa-RMAP Interface Specification, section 8). The rule is
+made in stage A2 as a further condition on a read's pages:
+
+=====================  ===========================================================
+Term                   Meaning
+=====================  ===========================================================
+read-ahead reserve     READ_RESERVE_ENABLE is set and four or fewer read-ahead
+                       pages are free, as the free count stands at the start of
+                       the A2 cycle
+holder                 the port in STATUS.OLDEST_REPLY_PORT while
+                       STATUS.OLDEST_REPLY_VALID is set
+held read              a read that needs pages (not refused, length above 0),
+                       made while the reserve is set, by a port that is not the
+                       holder
+=====================  ===========================================================
+
+A held read is not granted and returns to its parser like any command that
+cannot take its pages (section 5.5), and is offered again. Writes, refused
+commands and zero-length reads are never held, and a read of the holder is
+admitted under the other conditions of section 5.5 alone. The holder register
+is the one that STATUS shows: it is loaded from the entries as they stood in
+the cycle before, so a port keeps or gains the holder's place one cycle after
+its oldest reply has left.
+
+The rule sits beside the read-ahead claim of section 5.5. A read that finds
+too few pages still claims the next ones, and while the claim stands the
+holder's reads wait too, so with the reserve set nobody takes pages until more
+than four are free, when the claiming read goes in. The rule therefore has
+three outcomes, which the revision's runs show:
+
+1. a port with no outstanding reply can wait at admission for as long as other
+   ports keep the free count at four or below; with three ports streaming 1 KB
+   reads, the claims pass among the streaming ports, and a one-page read of
+   the fourth goes in only after their last read,
+2. a read of five pages is never admitted while four or fewer are free, with
+   or without the rule,
+3. a read of the holder waits behind another port's claim until more than
+   four pages are free.
+
+A port whose transmitter is held off and that holds the oldest reply takes
+the last pages only up to its 16-page cap (section 4.2), and the other ports'
+reads go in once the other replies have freed more than four pages.
+
+The change, against the base RTL, is listed below.
+
+=========================  ====================================================
+Module                     Change
+=========================  ====================================================
+``rmap_regs``              READ_RESERVE_ENABLE, one flop set by ``rst_n``,
+                           written and read with CONFIG
+``rmap_pages``             the read-ahead reserve, one flop beside the
+                           read-ahead free count, loaded from the count after
+                           this cycle's release, both with and without this
+                           cycle's allocation, selected by the allocation
+``rmap_window``            in A2, a read's pages are refused while the reserve
+                           is set and its port is not the holder
+``rmap_target``            two nets: the enable to the page manager and the
+                           reserve to the window
+``rmap_pkg``               the reserve threshold of four pages
+=========================  ====================================================
+
+Both flops are ordinary flops with an asynchronous reset on ``clk``, mapped
+as the others (``cfg_read_reserve`` to ``dfstp_1`` with its load mux,
+``read_ahead_reserve`` to ``dfrtp_1``), so the ECO joins them to existing
+clock leaves and scan chains like any flop. The flow's synthesis script on the
+patched RTL gives 76,888 cells and 13,941 flops, against 76,266 and 13,939 on
+the base RTL: the two new flops, and 622 more cells in all, because the flat
+mapping changes cell choices across the design (the counts per cell type
+differ by 2,958 in all). The added logic alone, cut at the base nets that it
+joins and mapped by the same script, is 37 gates and the two flops. A
+resynthesized netlist is therefore not the ECO netlist: the ECO copies the
+new logic into the frozen database at the nets where it joins, and the
+budget of 250 added or moved cells counts that patch. Only registers keep
+their names in the netlist; the read-ahead claim's flops
+(``u_window.claim_valid`` and ``claim_port``) feed a few gates of the read
+condition that the new term joins, and locate it.
+
+The revision's bench runs the twelve base runs with the rule at its reset
+value, so that every base check holds with the rule on, and four runs of its
+own:
+
+====================  ===================================================================
+Run                   Checks
+====================  ===================================================================
+``reserve_rule``      with four pages free and port 0 holding the oldest reply, one-page
+                      reads of a port with no reply and of a port with later replies
+                      wait, a write and a zero-length read go in, the holder's read goes
+                      in, and the held reads go in once port 0's replies have freed two
+                      pages; a read of five pages waits for a fifth page; a claiming read
+                      of five pages keeps the holder's read out
+``reserve_streams``   outcome 1: three ports stream 1 KB reads, and a one-page read of
+                      port 3 goes in only after every stream read
+``reserve_held_off``  port 0, held off on transmit and holding the oldest reply, takes
+                      the last four pages and stops at its 16-page cap; port 2's read goes
+                      in after port 1's replies have freed five pages
+``reserve_off``       READ_RESERVE_ENABLE written to 0: the reads of ``reserve_rule`` go
+                      in at once as in the base revision, the read of ``reserve_streams``
+                      goes in while the streams still have reads to admit, and the
+                      workload runs again
+====================  ===================================================================
+
+A bench has at most twelve runs in sign-off, so the design's bench of the
+revision holds the base runs and the four runs above stand as an extra bench
+of the same top in ``signoff/rmap_target_eco.toml``. They count for coverage
+and mutants but are not run by the bench check, and extra benches do not
+count at a release.
+
 11 Verification and sign-off
 ============================
 
