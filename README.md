@@ -24,8 +24,10 @@ among 23 checks. The repair stage on the routed design does not run yet, so
 setup, hold, the clock tree's insertion delay, skew and pin slew, electrical
 limits and antennas fail. Every failure stands in signoff/pending with its
 figure. RTL freeze is declared (below). The functional change (ECO) revision
-has not been started, and no LEF, Liberty or SPEF hand-off views are written
-yet.
+stands as patches to copies of the RTL and bench (eco/, specification
+section 10.1) with its function checks in signoff/rmap_target_eco.toml; its
+netlist patch and layout are not started. No LEF, Liberty or SPEF hand-off
+views are written yet.
 
 ## Targets and results
 
@@ -96,6 +98,7 @@ corner, so no flat-timing script of the project's own is needed.
 | flow/ | synthesis, floorplan, pins, macros, power grid, scan, placement, clock tree, routing, repair and final-view scripts |
 | scripts/ | the project's own checks (floorplan and utilization, clock tree, scan shift), feed points and layout pictures |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
+| eco/ | the ECO revision: patches to rtl/ and tb/ and their make targets |
 | doc/ | specification, interface, floorplan, integration notes, design review, model checks |
 | runs/ | runs table and a record of each run that decided something |
 | tests/ | inputs of the project's own checks |
@@ -119,6 +122,8 @@ PDK is found through `$PDK_ROOT` and the flow's platform files through
 | `make xcheck`, `make xcheck-final` | four-state simulation after reset of the synthesized and of the routed netlist |
 | `make check-utilization` | the floorplan check, with the utilization of cells and SRAMs over the core, on the final database |
 | `make signoff` | builds the GDS, runs `signoff run` in both modes at all three corners, then every check above on the final views |
+| `make eco-sources`, `make eco-bench` | apply eco/rtl.patch and eco/tb.patch to copies under build/eco/src, and run the ECO revision's bench: the base runs and the runs of the read-reserve rule |
+| `make eco-synth`, `make eco-signoff-function` | synthesize the patched RTL under build/eco/synth, and run sign-off's bench, coverage and mutants on the ECO revision |
 
 `NUM_THREADS` (default 8) fixes the thread count of the flow, so that runs
 repeat exactly. A stage is rebuilt when the content of its inputs changes.
