@@ -16,6 +16,7 @@ include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
