@@ -231,30 +231,42 @@ the 16 SRAM clock pins. The whole ``clk`` distribution is built by the flow's
 own script from the sink positions, and the tree builder builds only the
 ``pclk`` tree, which drives the APB bridge in the southwest.
 
-A root ``clkbuf_16`` beside the pin drives one trunk for each branch, so that
-each branch pays only for its own wire. The trunks run north through the west
-row end of the read-ahead row, which is 84 um wide and holds no logic, and are
-routed on met3 and met4 at double width and spacing. The levels are listed
+The distribution is one spine and a balanced tree. A root ``clkbuf_16``
+beside the pin drives the spine, which runs north through the west row end
+of the read-ahead row, which is 84 um wide and holds no logic, and then east
+to the weighted centre of the central sinks. The spine nets are routed on
+met3 and met4 at double width and spacing. At the centre the tree splits the
+sinks by weight into four parts at each of three levels, cutting the longer
+side each time, so that every register lies the same number of cells below
+the root. The flops of the south band form a tree of their own with the same
+number of levels, fed from a buffer beside the root. The levels are listed
 below.
 
-=========  =====  ==============================================  ===========================
-Level      Count  Placed at                                       Drives
-=========  =====  ==============================================  ===========================
-Root       1      the ``clk`` pin                                 one trunk for each branch
-Repeater          along each trunk, at most 2,000 um apart        the next trunk section
-Branch     10     centre of its flops (8 central, 2 south)        8 taps
-Gate trunk        centre of clock gates within 300 um            the gates of its group
-Tap        80     centre of 1/8 of a branch's flops               its leaves
-Leaf              centre of a cluster of at most 12 pins          flops or one SRAM clock pin
-=========  =====  ==============================================  ===========================
+==========  =====  ==============================================  ==============================
+Level       Depth  Placed at                                       Drives
+==========  =====  ==============================================  ==============================
+Root        1      the ``clk`` pin                                 the spine and the south head
+Spine       2      along the spine, at most 1,300 um apart         the tree's centre
+Level 1     3      the tree's centre                               a quarter, or large gates
+Level 2     4      centre of a quarter                             a sixteenth, or small gates
+Level 3     5      centre of a sixteenth                           its leaves
+Leaf        6      centre of at most 16 pins                       flops or one SRAM clock pin
+==========  =====  ==============================================  ==============================
 
 Each node has one buffer for each child, so that a buffer drives a single
-wire. Every clock gate is an ``sdlclkp_4``, and a gate with more than 48 flops
-gets one more level of four groups. Each SRAM clock pin is a leaf of its own,
-so the SRAMs are balanced with the flops from the start. Balancing then adds
-``clkbuf_4`` stages ahead of each trunk, beside the pin, and ``clkbuf_1``
-steps ahead of each leaf buffer, until the latest sink of each unit is near
-the latest of the tree. Added delay never moves the latest sink.
+wire. Every clock gate is an ``sdlclkp_4`` placed at the centre of its flops.
+A gate with at most 48 flops drives their leaves and hangs from a level 2
+buffer, and a larger gate drives four groups and hangs from a level 1
+buffer, so that a gated flop has as many cells above it as any other. Gates within
+150 um of each other share one feed buffer. Each SRAM clock pin is a leaf of
+its own, so the SRAMs are balanced with the flops from the start.
+
+The branches are balanced on parasitics from global routes, because
+placement estimates read 0.8 ns less insertion delay than the routed layout
+of run 13. Balancing adds ``clkbuf_4`` stages ahead of the level 1 and
+level 2 buffers and ``clkbuf_1`` steps ahead of each leaf buffer, until the
+latest sink of each unit is near the latest of the tree. Added delay never
+moves the latest sink.
 
 6.2 Latency and skew
 --------------------
@@ -281,26 +293,29 @@ slew limit.
 =============
 
 Global placement ends by stitching eight chains in placement order. The 86
-flops on ``pclk`` form chain 7. The 15,032 flops on ``clk``, gated or not,
-are cut into seven stripes of equal count from west to east, and each chain
-runs up and down columns of about 60 um within its stripe. An even number of
-columns brings it back to the south edge, where the scan ports are. No chain
-ends on the first stage of a synchronizer. Each scan input has a ``buf_4``
-beside its pin, and each scan output is the AND of the last flop and
-``scan_mode``, so it is low in functional mode.
+flops on ``pclk`` form chain 7. The 13,853 flops on ``clk``, gated or not,
+are cut into seven stripes of equal count from west to east. Within its
+stripe each chain takes the south band, the central region and the north
+band in turn, and in each of them runs up and down columns of about 60 um.
+A chain therefore crosses each SRAM row once, where a serpentine over the
+whole height crossed both rows in every column and left unbuffered hops of
+about 400 um that broke the slew limit (run 13). No chain ends on the first
+stage of a synchronizer. Each scan input has a ``buf_4`` beside its pin, and
+each scan output is the AND of the last flop and ``scan_mode``, so it is low
+in functional mode.
 
 The chains of the present netlist are listed below.
 
 =====  =====  ======
 Chain  Clock  Flops
 =====  =====  ======
-0      clk    2,147
-1      clk    2,147
-2      clk    2,148
-3      clk    2,147
-4      clk    2,148
-5      clk    2,147
-6      clk    2,148
+0      clk    1,979
+1      clk    1,979
+2      clk    1,979
+3      clk    1,979
+4      clk    1,979
+5      clk    1,979
+6      clk    1,979
 7      pclk   86
 =====  =====  ======
 

@@ -6,22 +6,26 @@
 # Clock tree
 # ------------------------------------------------------------------------------
 
-set trunk_buffer     sky130_fd_sc_hd__clkbuf_16
-set tree_buffers     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set stage_reach      2000
-set central_branches 8
-set south_branches   2
-set leaf_fanout      12
+set tree_buffer      sky130_fd_sc_hd__clkbuf_16
+set spine_reach      1300
+set tree_reach       2000
+set central_fanouts  {4 4 4}
+set south_fanouts    {2 2}
+set leaf_fanout      16
 set gate_leaf_limit  48
 set gate_fanout      4
-set gate_group_size  16
-set gate_reach       300
+set gate_reach       150
+set gate_group_size  8
 set gate_cell        sky130_fd_sc_hd__sdlclkp_4
+set macro_weight     12
+set tree_buffers     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
-# Balancing levels: units, delay cell, step taken in ns, margin in ns, rounds
+# Balancing levels: tree depth of the units (leaf for leaf buffers), delay
+# cell, step taken in ns, margin in ns, rounds
 set balance_levels {
-    trunk trunk_units sky130_fd_sc_hd__clkbuf_4 0.25 0.10 3
-    leaf  leaf_units  sky130_fd_sc_hd__clkbuf_1 0.18 0.25 2
+    2    sky130_fd_sc_hd__clkbuf_4 0.25 0.12 2
+    3    sky130_fd_sc_hd__clkbuf_4 0.25 0.12 2
+    leaf sky130_fd_sc_hd__clkbuf_1 0.18 0.10 3
 }
 
 # ------------------------------------------------------------------------------

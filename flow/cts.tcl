@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts.tcl : clock trunk, designed distribution and leaves
+# cts.tcl : clock spine, balanced tree and leaves
 # ==============================================================================
 
 source [file join [file dirname [file normalize [info script]]] load.tcl]
@@ -18,56 +18,82 @@ proc is_gate {inst} {
 }
 
 # ------------------------------------------------------------------------------
-# Sinks
+# Partitions
 # ------------------------------------------------------------------------------
 
-# A sink is {iterm x y}, placed at its pin. SRAM clock pins lie on the macro
-# edge, hundreds of microns from the macro origin.
-proc sink_of {iterm} {
+# An item is {iterm x y weight height}. The height counts the cells from the
+# item's clock pin down to its registers: 0 for a register or SRAM pin, 2 for
+# a gate with leaves below it and 3 for a gate with one more level.
+proc item {iterm weight height} {
     set box [$iterm getBBox]
-    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $weight $height]
 }
 
-set clock_net [[$block findBTerm clk] getNet]
-set flops {}
-set gates {}
-foreach iterm [$clock_net getITerms] {
-    if {[is_gate [$iterm getInst]]} {
-        lappend gates $iterm
-    } else {
-        lappend flops [sink_of $iterm]
-    }
+proc weight_of {items} {
+    set total 0
+    foreach entry $items { incr total [lindex $entry 3] }
+    return $total
 }
-foreach iterm [$clock_net getITerms] { $iterm disconnect }
 
-# Split sinks into parts of equal count, cutting the longer side each time.
-proc bisect {sinks parts} {
-    if {$parts <= 1 || [llength $sinks] <= 1} { return [list $sinks] }
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
+# Split items into parts of equal weight, cutting the longer side each time.
+proc bisect {items parts} {
+    if {$parts <= 1 || [llength $items] <= 1} { return [list $items] }
+    set xs [lmap entry $items { lindex $entry 1 }]
+    set ys [lmap entry $items { lindex $entry 2 }]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set items [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
     set first [expr {$parts / 2}]
-    set cut [expr {round(double([llength $sinks]) * $first / $parts)}]
-    return [concat [bisect [lrange $sinks 0 $cut-1] $first] [bisect [lrange $sinks $cut end] [expr {$parts - $first}]]]
+    set share [expr {double([weight_of $items]) * $first / $parts}]
+    set sum 0
+    set cut 0
+    foreach entry $items {
+        if {$cut > 0 && $sum + [lindex $entry 3] / 2.0 > $share} break
+        incr sum [lindex $entry 3]
+        incr cut
+    }
+    if {$cut >= [llength $items]} { set cut [expr {[llength $items] - 1}] }
+    return [concat [bisect [lrange $items 0 $cut-1] $first] [bisect [lrange $items $cut end] [expr {$parts - $first}]]]
 }
 
-proc centre {sinks} {
+proc centre {items} {
     set x 0.0
     set y 0.0
-    foreach sink $sinks {
-        set x [expr {$x + [lindex $sink 1]}]
-        set y [expr {$y + [lindex $sink 2]}]
+    set total 0.0
+    foreach entry $items {
+        lassign $entry iterm ix iy weight
+        set x [expr {$x + $ix * $weight}]
+        set y [expr {$y + $iy * $weight}]
+        set total [expr {$total + $weight}]
     }
-    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+    return [list [expr {round($x / $total)}] [expr {round($y / $total)}]]
+}
+
+# Gates within gate_reach of the first of a group share its feed, in groups
+# of at most gate_group_size.
+proc gate_groups {gates} {
+    set groups {}
+    foreach entry [lsort -integer -index 1 $gates] {
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set first [lindex $groups $index 0]
+            set distance [expr {abs([lindex $first 1] - [lindex $entry 1]) + abs([lindex $first 2] - [lindex $entry 2])}]
+            if {$distance <= $::gate_reach * $::dbu && [llength [lindex $groups $index]] < $::gate_group_size} {
+                lset groups $index [concat [lindex $groups $index] [list $entry]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list $entry] }
+    }
+    return $groups
 }
 
 # ------------------------------------------------------------------------------
 # Buffers and repeaters
 # ------------------------------------------------------------------------------
 
-set clock_master [$db findMaster $trunk_buffer]
+set clock_master [$db findMaster $tree_buffer]
 set buffer_count 0
 
 proc clock_buffer {name input x y} {
@@ -82,176 +108,206 @@ proc clock_buffer {name input x y} {
     return $output
 }
 
-# A wire longer than the reach gets repeaters along its path, first in y and
-# then in x, so that no stage drives much more than 0.3 pF at ss.
-proc repeated_wire {name net x0 y0 x1 y1} {
-    set reach [expr {$::stage_reach * $::dbu}]
+# Points spaced evenly along a path that runs first in y and then in x
+proc path_points {x0 y0 x1 y1 count} {
     set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-    set stages [expr {int(ceil($length / $reach)) - 1}]
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set along [expr {$length * $stage / ($stages + 1)}]
+    set points {}
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set along [expr {$length * $stage / ($count + 1)}]
         if {$along <= abs($y1 - $y0)} {
-            set x $x0
-            set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+            lappend points [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
         } else {
             set rest [expr {$along - abs($y1 - $y0)}]
-            set x [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}]
-            set y $y1
+            lappend points [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
         }
-        set net [clock_buffer ${name}_r$stage $net $x $y]
+    }
+    return $points
+}
+
+proc repeaters_for {x0 y0 x1 y1 reach} {
+    set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+    return [expr {max(0, int(ceil(double($length) / ($reach * $::dbu))) - 1)}]
+}
+
+proc repeated_wire {name net x0 y0 x1 y1 count} {
+    set stage 1
+    foreach point [path_points $x0 $y0 $x1 $y1 $count] {
+        set net [clock_buffer ${name}_r$stage $net {*}$point]
+        incr stage
     }
     return $net
 }
 
 # ------------------------------------------------------------------------------
-# Distribution
+# Tree
 # ------------------------------------------------------------------------------
 
-# Each node of the tree holds one buffer for each of its children, so that a
-# buffer drives a single wire to its child and never the whole span of its
-# siblings. The fanouts give the parts at each level, and below the last
-# level the sinks are cut into leaves of at most leaf_fanout pins, each with
-# its buffer at its centre, since a leaf buffer at the node drove up to 700 um
-# and broke the sink slew limit. An SRAM clock pin is a leaf of its own.
-proc grow {name input x y sinks fanouts} {
+# A net that reaches a node feeds one buffer there for each child, so that a
+# buffer drives a single wire to its child. Every register lies the same
+# number of cells below the root, so a gate joins the net of the level where
+# its own height fits. Large gates are children of the centre, with a feed
+# buffer shared by the gates within gate_reach. The leaves at the last level
+# hold at most leaf_fanout registers around a buffer at their centre, and an
+# SRAM clock pin is a leaf of its own.
+proc grow {name input x y items fanouts} {
+    set stages [expr {[llength $fanouts] + 1}]
+    set rest {}
+    set gates {}
+    foreach entry $items {
+        set height [lindex $entry 4]
+        if {$height == $stages} {
+            [lindex $entry 0] connect $input
+        } elseif {$height == $stages - 1 && $height > 2} {
+            lappend gates $entry
+        } elseif {$height > $stages} {
+            error "[[lindex $entry 0] getName] needs $height levels below $name, which has $stages"
+        } else {
+            lappend rest $entry
+        }
+    }
+
+    set group 0
+    foreach part [gate_groups $gates] {
+        lassign [centre $part] child_x child_y
+        set net [clock_buffer ${name}_g$group $input $x $y]
+        set count [repeaters_for $x $y $child_x $child_y $::tree_reach]
+        set net [repeated_wire ${name}_g$group $net $x $y $child_x $child_y $count]
+        foreach entry $part { [lindex $entry 0] connect $net }
+        incr group
+    }
+    if {![llength $rest]} return
+
     if {![llength $fanouts]} {
         set macro_pins {}
-        set others {}
-        foreach sink $sinks {
-            if {[[[[lindex $sink 0] getInst] getMaster] getName] eq $::sram_master} {
-                lappend macro_pins [list $sink]
+        set registers {}
+        foreach entry $rest {
+            if {[[[[lindex $entry 0] getInst] getMaster] getName] eq $::sram_master} {
+                lappend macro_pins [list $entry]
             } else {
-                lappend others $sink
+                lappend registers $entry
             }
         }
-        set parts [expr {int(ceil(double([llength $others]) / $::leaf_fanout))}]
+        set groups $macro_pins
+        if {[llength $registers]} {
+            set parts [expr {int(ceil(double([llength $registers]) / $::leaf_fanout))}]
+            set groups [concat [bisect $registers $parts] $macro_pins]
+        }
         set leaf 0
-        foreach group [concat [bisect $others $parts] $macro_pins] {
+        foreach group $groups {
             set net [clock_buffer ${name}_$leaf $input {*}[centre $group]]
-            foreach sink $group { [lindex $sink 0] connect $net }
+            foreach entry $group { [lindex $entry 0] connect $net }
             incr leaf
         }
         return
     }
+
     set part 0
-    foreach group [bisect $sinks [lindex $fanouts 0]] {
+    foreach group [bisect $rest [lindex $fanouts 0]] {
+        if {![llength $group]} continue
         lassign [centre $group] child_x child_y
         set net [clock_buffer ${name}_$part $input $x $y]
-        set net [repeated_wire ${name}_$part $net $x $y $child_x $child_y]
+        set count [repeaters_for $x $y $child_x $child_y $::tree_reach]
+        set net [repeated_wire ${name}_$part $net $x $y $child_x $child_y $count]
         grow ${name}_$part $net $child_x $child_y $group [lrange $fanouts 1 end]
         incr part
     }
 }
 
 # ------------------------------------------------------------------------------
-# Root and trunks
+# Sinks
 # ------------------------------------------------------------------------------
 
-# A root buffer beside the pin feeds one trunk for each branch. Each trunk
-# runs north from the pin through the west row end of the read-ahead row and
-# then east, so that a far branch pays only for its own wire.
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set site [[lindex [$block getRows] 0] getSite]
-set first_y [expr {[[$block getCoreArea] yMin] + 2 * [$site getHeight]}]
-set root_net [clock_buffer clk_root $clock_net $pin_x $first_y]
-
-proc trunk {name x y} {
-    set net [clock_buffer $name $::root_net $::pin_x $::first_y]
-    return [repeated_wire $name $net $::pin_x $::first_y $x $y]
+set clock_net [[$block findBTerm clk] getNet]
+set registers {}
+set gate_pins {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+        lappend gate_pins $iterm
+    } elseif {[[$inst getMaster] getName] eq $sram_master} {
+        lappend registers [item $iterm $macro_weight 0]
+    } else {
+        lappend registers [item $iterm 1 0]
+    }
 }
+foreach iterm [$clock_net getITerms] { $iterm disconnect }
 
 # ------------------------------------------------------------------------------
-# Gated branches
+# Gates
 # ------------------------------------------------------------------------------
 
-# Each gate drives buffers beside it, one for each leaf or group below it.
-# A gate whose registers spread wider than a leaf region takes one more
-# level. Every gate takes the largest size, since it drives a star of clkbuf_16
-# inputs.
-set shallow_gates {}
-set deep_gates {}
-set gate 0
-foreach iterm $gates {
+# Each gate gets its own leaves, and one more level when its registers are
+# too many for a single net. All gates take the largest size.
+set gates {}
+set deep 0
+set index 0
+foreach iterm $gate_pins {
     set inst [$iterm getInst]
     set output [[$inst findITerm GCLK] getNet]
     set sinks {}
     foreach load [$output getITerms] {
-        if {![$load isOutputSignal]} { lappend sinks [sink_of $load] }
+        if {![$load isOutputSignal]} { lappend sinks [item $load 1 0] }
     }
-    foreach sink $sinks { [lindex $sink 0] disconnect }
-    lassign [$inst getLocation] x y
+    foreach entry $sinks { [lindex $entry 0] disconnect }
     $inst swapMaster [$db findMaster $gate_cell]
+    lassign [centre $sinks] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
     if {[llength $sinks] > $gate_leaf_limit} {
-        grow clk_gate_$gate $output $x $y $sinks [list $gate_fanout]
-        lappend deep_gates [sink_of $iterm]
+        grow clk_gate_$index $output $x $y $sinks [list $gate_fanout]
+        lappend gates [item $iterm [llength $sinks] 3]
+        incr deep
     } else {
-        grow clk_gate_$gate $output $x $y $sinks {}
-        lappend shallow_gates [sink_of $iterm]
+        grow clk_gate_$index $output $x $y $sinks {}
+        lappend gates [item $iterm [llength $sinks] 2]
     }
-    incr gate
-}
-
-# Gates within gate_reach of each other share a feed, in groups of at most
-# gate_group_size.
-proc gate_groups {sinks} {
-    set clusters {}
-    foreach sink [lsort -integer -index 1 $sinks] {
-        set placed 0
-        for {set index 0} {$index < [llength $clusters]} {incr index} {
-            set first [lindex $clusters $index 0]
-            set d [expr {abs([lindex $first 1] - [lindex $sink 1]) + abs([lindex $first 2] - [lindex $sink 2])}]
-            if {$d <= $::gate_reach * $::dbu} {
-                lset clusters $index [concat [lindex $clusters $index] [list $sink]]
-                set placed 1
-                break
-            }
-        }
-        if {!$placed} { lappend clusters [list $sink] }
-    }
-    set groups {}
-    foreach cluster $clusters {
-        lappend groups {*}[bisect $cluster [expr {int(ceil(double([llength $cluster]) / $::gate_group_size))}]]
-    }
-    return $groups
-}
-
-proc hang_gates {name sinks} {
-    set group 0
-    foreach part [gate_groups $sinks] {
-        set net [trunk ${name}_$group {*}[centre $part]]
-        foreach sink $part { [lindex $sink 0] connect $net }
-        incr group
-    }
+    incr index
 }
 
 # ------------------------------------------------------------------------------
-# Ungated distribution
+# Root and spine
 # ------------------------------------------------------------------------------
 
-# The flops below the read-ahead row form branches of their own, since a
-# branch across the row would have its centre on a macro. Each branch drives
-# eight taps.
+# The flops below the read-ahead row form a tree of their own from the root,
+# since a tree across the row would put nodes on the macros.
 set south_edge [[$block getDieArea] yMax]
 foreach inst [sram_instances] { set south_edge [expr {min($south_edge, [[$inst getBBox] yMin])}] }
 set south {}
 set central {}
-foreach sink $flops {
-    if {[lindex $sink 2] < $south_edge} { lappend south $sink } else { lappend central $sink }
-}
-set regions [concat [bisect $central $central_branches] [bisect $south $south_branches]]
-set branch 0
-foreach region $regions {
-    set net [trunk clk_branch_$branch {*}[centre $region]]
-    grow clk_branch_$branch $net {*}[centre $region] $region {8}
-    incr branch
+foreach entry [concat $registers $gates] {
+    if {[lindex $entry 2] < $south_edge} { lappend south $entry } else { lappend central $entry }
 }
 
-hang_gates clk_gates_deep $deep_gates
-hang_gates clk_gates $shallow_gates
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set site [[lindex [$block getRows] 0] getSite]
+set root_y [expr {[[$block getCoreArea] yMin] + 2 * [$site getHeight]}]
+set root_net [clock_buffer clk_root $clock_net $pin_x $root_y]
 
-puts [format "cts: %d flops and SRAM pins, %d branches, %d gates (%d deep), %d clock buffers" \
-    [llength $flops] [llength $regions] [llength $gates] [llength $deep_gates] $buffer_count]
+# One spine runs north from the root through the west row end and then east
+# to the weighted centre of the central registers.
+lassign [centre $central] centre_x centre_y
+set spine_repeaters [repeaters_for $pin_x $root_y $centre_x $centre_y $spine_reach]
+set spine_net [repeated_wire clk_spine $root_net $pin_x $root_y $centre_x $centre_y $spine_repeaters]
+grow clk_tree $spine_net $centre_x $centre_y $central $central_fanouts
+
+# The south tree takes the spine's repeaters and one for each level that it
+# has fewer, the first beside the root so that the root drives only the
+# spine's wire. Every register then lies the same number of cells below the
+# root.
+if {[llength $south]} {
+    if {[llength $south_fanouts] > [llength $central_fanouts]} { error "the south tree is deeper than the central one" }
+    lassign [centre $south] south_x south_y
+    set south_repeaters [expr {$spine_repeaters + [llength $central_fanouts] - [llength $south_fanouts]}]
+    set south_net [clock_buffer clk_south_head $root_net $pin_x $root_y]
+    if {$south_repeaters > 1} {
+        set south_net [repeated_wire clk_south $south_net $pin_x $root_y $south_x $south_y [expr {$south_repeaters - 1}]]
+    }
+    grow clk_south_tree $south_net $south_x $south_y $south $south_fanouts
+}
+
+puts [format "cts: %d registers and SRAM pins, %d gates (%d deep), %d south, centre at %.1f %.1f um, %d spine repeaters, %d clock buffers" \
+    [llength $registers] [llength $gates] $deep [llength $south] [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] \
+    $spine_repeaters $buffer_count]
 
 # Clock buffers take legal sites before the pclk tree is built around them.
 detailed_placement

@@ -1,11 +1,13 @@
 # ==============================================================================
-# cts_balance.tcl : trunk rule and delay balancing
+# cts_balance.tcl : spine rule and delay balancing
 # ==============================================================================
 
 set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow_dir clock_settings.tcl]
+source [file join $flow_dir route_settings.tcl]
 load_stage $::env(INPUT)
+source [file join $flow_dir corner_rc.tcl]
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -30,28 +32,45 @@ proc is_gate {inst} {
 }
 
 # ------------------------------------------------------------------------------
-# Trunk rule
+# Spine rule
 # ------------------------------------------------------------------------------
 
-# Only the root net gets double width and spacing. With the rule on every
-# trunk, about 30 long nets took three tracks each through the west row end
-# of the read-ahead row, and layer assignment overflowed 306 times on met3
-# and met4. A trunk section is at most 2,000 um, whose wire delay at the
-# default width is small beside its buffer's.
-create_ndr -name clock_trunk \
+# The spine from the pin to the tree's centre carries every sink's delay, so
+# its nets take double width and spacing. They are a handful of nets, where
+# the rule on thirty trunks overflowed layer assignment 306 times (run 12).
+create_ndr -name clock_spine \
     -width   {met1 0.28 met2 0.28 met3 0.60 met4 0.60} \
     -spacing {met1 0.28 met2 0.28 met3 0.60 met4 0.60}
-foreach name {clk clk_root_net} {
-    assign_ndr -ndr clock_trunk -net $name
+set spine_nets {}
+foreach net [$block getNets] {
+    if {[regexp {^(clk|clk_root_net|clk_spine_r\d+_net|clk_south_(head|r\d+)_net)$} [$net getName]]} {
+        assign_ndr -ndr clock_spine -net [$net getName]
+        lappend spine_nets [$net getName]
+    }
 }
+puts "cts_balance: spine rule on [llength $spine_nets] nets"
 
 detailed_placement
 
 # ------------------------------------------------------------------------------
-# Branch balancing
+# Parasitics from global routes
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -placement
+# Branches are balanced on global routes rather than on placement estimates,
+# which read 0.8 ns less insertion delay than the routed layout (run 13).
+set_global_routing_layer_adjustment met1 $route_adjust_met1
+set_global_routing_layer_adjustment met2 $route_adjust_met2
+set_global_routing_layer_adjustment met3 $route_adjust_met3
+set_global_routing_layer_adjustment met4 $route_adjust_met4
+
+proc route_estimate {} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
+
+# ------------------------------------------------------------------------------
+# Branch balancing
+# ------------------------------------------------------------------------------
 
 # Arrival of the rising clock at ss, midway between early and late
 proc arrival {iterm} {
@@ -97,34 +116,35 @@ proc sinks_behind {net} {
     return $sinks
 }
 
-# Balancing runs at two levels. Each trunk from the root first gets delay
-# ahead of its head buffer, beside the pin, until its latest sink is near the
-# latest of the tree. Each leaf then gets finer steps ahead of its buffer.
-proc trunk_units {} {
-    set found {}
-    set root [[ord::get_db_block] findNet clk_root_net]
-    foreach iterm [$root getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        dict set found [$inst getName] [list $iterm [sinks_behind [[$inst findITerm X] getNet]]]
-    }
-    return $found
-}
-
-proc leaf_units {} {
+# Units of a level: the clock buffers at a depth below the root, or the
+# buffers that drive registers. Each is {input sinks}.
+proc units_at {level} {
     set found {}
     set nets [list [[ord::get_db_block] findNet clk_root_net]]
+    set depth 1
     while {[llength $nets]} {
         set next {}
         foreach net $nets {
             lassign [fanout_of $net] below sinks
             lappend next {*}$below
             set driver [driver_of $net]
-            if {[llength $sinks] && $driver ne "" && [is_clock_buffer $driver]} {
+            if {$driver eq "" || ![is_clock_buffer $driver]} continue
+            if {$level eq "leaf" && [llength $sinks]} {
                 dict set found [$driver getName] [list [$driver findITerm A] $sinks]
             }
         }
+        if {$level ne "leaf" && $depth == $level} {
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] || ![is_clock_buffer [$iterm getInst]]} continue
+                    set inst [$iterm getInst]
+                    dict set found [$inst getName] [list $iterm [sinks_behind [[$inst findITerm X] getNet]]]
+                }
+            }
+            return $found
+        }
         set nets $next
+        incr depth
     }
     return $found
 }
@@ -152,16 +172,17 @@ proc delay_ahead {iterm master stages} {
 # The target is the latest sink before any delay is added, since a unit
 # that overshoots it cannot be taken back. A stage is taken at more than its
 # delay, so that each round falls short and the next adds the rest.
+route_estimate
 set balance_report [open [file join $::env(REPORT_DIR) 4_2_cts_branches.txt] w]
 puts $balance_report [format "%-6s %-5s %-40s %6s %8s %8s %7s" level round unit sinks min_ns max_ns stages]
 set target ""
-foreach {level units_proc buffer stage_ns margin rounds} $balance_levels {
+foreach {level buffer stage_ns margin rounds} $balance_levels {
     set master [$db findMaster $buffer]
     for {set round 1} {$round <= $rounds} {incr round} {
         sta::worst_slack_cmd max
         set spans {}
         set latest 0.0
-        dict for {name entry} [$units_proc] {
+        dict for {name entry} [units_at $level] {
             lassign $entry input sinks
             if {![llength $sinks]} continue
             set values [lmap sink $sinks { arrival $sink }]
@@ -170,6 +191,7 @@ foreach {level units_proc buffer stage_ns margin rounds} $balance_levels {
             set latest [expr {max($latest, $high)}]
             lappend spans [list $name $input [llength $sinks] $low $high]
         }
+        if {![llength $spans]} { error "no clock buffers at level $level" }
         if {$target eq ""} { set target $latest }
 
         set added 0
@@ -181,10 +203,11 @@ foreach {level units_proc buffer stage_ns margin rounds} $balance_levels {
             delay_ahead $input $master $stages
             incr added $stages
         }
-        puts [format "cts: %s round %d, target %.3f ns, latest sink %.3f ns, %d delay buffers added" $level $round $target $latest $added]
+        puts [format "cts: level %s round %d, %d units, target %.3f ns, latest sink %.3f ns, %d delay buffers added" \
+            $level $round [llength $spans] $target $latest $added]
         if {!$added} break
         detailed_placement
-        estimate_parasitics -placement
+        route_estimate
     }
 }
 close $balance_report

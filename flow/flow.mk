@@ -124,13 +124,13 @@ $(BUILD_DIR)/4_1_cts.odb: $(STAMP_DIR)/cts.sha
 	$(call run_stage,flow/cts.tcl,$(BUILD_DIR)/3_place.odb,4_1_cts)
 
 $(STAMP_DIR)/cts_balance.sha: $(BUILD_DIR)/4_1_cts.odb flow-stamp-force
-	$(call write_stamp,flow/cts_balance.tcl flow/clock_settings.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/4_1_cts.odb,$(NUM_THREADS))
+	$(call write_stamp,flow/cts_balance.tcl flow/clock_settings.tcl flow/route_settings.tcl flow/corner_rc.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/4_1_cts.odb,$(NUM_THREADS))
 
 $(BUILD_DIR)/4_2_cts_balance.odb: $(STAMP_DIR)/cts_balance.sha
 	$(call run_stage,flow/cts_balance.tcl,$(BUILD_DIR)/4_1_cts.odb,4_2_cts_balance)
 
 $(STAMP_DIR)/cts_repair.sha: $(BUILD_DIR)/4_2_cts_balance.odb flow-stamp-force
-	$(call write_stamp,flow/cts_repair.tcl flow/clock_settings.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/4_2_cts_balance.odb,$(NUM_THREADS))
+	$(call write_stamp,flow/cts_repair.tcl flow/clock_settings.tcl flow/route_settings.tcl flow/corner_rc.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/4_2_cts_balance.odb,$(NUM_THREADS))
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts_repair.sha
 	$(call run_stage,flow/cts_repair.tcl,$(BUILD_DIR)/4_2_cts_balance.odb,4_cts)
@@ -140,7 +140,7 @@ $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts_repair.sha
 # ------------------------------------------------------------------------------
 
 $(STAMP_DIR)/global_route.sha: $(BUILD_DIR)/4_cts.odb flow-stamp-force
-	$(call write_stamp,flow/global_route.tcl flow/route_settings.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/4_cts.odb,$(NUM_THREADS))
+	$(call write_stamp,flow/global_route.tcl flow/route_settings.tcl flow/corner_rc.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/4_cts.odb,$(NUM_THREADS))
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route.sha
 	$(call run_stage,flow/global_route.tcl,$(BUILD_DIR)/4_cts.odb,5_1_grt)

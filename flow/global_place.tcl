@@ -6,6 +6,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 load_stage $::env(INPUT)
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_dont_use {*probe* *lpflow* *dlygate* *clkdlybuf* *dlymetal*}
 
 # ------------------------------------------------------------------------------
 # High-fanout nets
@@ -63,6 +64,15 @@ foreach sram [sram_instances] {
     }
 }
 puts "global_place: $moved read capture flops moved to their dout1 pins"
+
+# Repair buffered six of these nets after their flops had moved (run 13).
+# The flop sits beside its pin, so no later stage may buffer the net.
+set held 0
+foreach net [read_data_nets] {
+    $net setDoNotTouch 1
+    incr held
+}
+puts "global_place: $held read data nets held from repair"
 
 # ------------------------------------------------------------------------------
 # Scan chains

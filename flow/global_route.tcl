@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow_dir route_settings.tcl]
 load_stage $::env(INPUT)
+source [file join $flow_dir corner_rc.tcl]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -17,6 +18,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # stops the router (GRT-0029). They are swapped for buf_8 and kept out of any
 # later repair.
 set_dont_use {*probe* *lpflow*}
+set delay_cells {*dlygate* *clkdlybuf* *dlymetal*}
+set_dont_use $delay_cells
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -59,7 +62,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORT_DIR) 5_1_congestion_repair.rpt]
 
@@ -67,7 +72,12 @@ global_route -end_incremental -congestion_report_file [file join $::env(REPORT_D
 # Antennas
 # ------------------------------------------------------------------------------
 
+# A diode cannot join a net that repair must not touch, so the read data
+# nets are released for the antenna repair alone.
+set read_data [read_data_nets]
+foreach net $read_data { $net setDoNotTouch 0 }
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+foreach net $read_data { $net setDoNotTouch 1 }
 check_placement -verbose
 
 # Diodes on long nets pushed 188 pins over the slew limit in an earlier order,

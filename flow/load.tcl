@@ -51,9 +51,18 @@ proc free_scan_controls {} {
     unset_case_analysis [get_ports scan_mode]
 }
 
+# The platform's via resistances lie below the kit's (via3 0.38 against 3.41
+# ohm per cut), which sign-off extracts with, so estimates take the kit's.
+proc set_via_resistance {} {
+    foreach {via ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        set_layer_rc -via $via -resistance [expr {$ohms * 1e-3}]
+    }
+}
+
 proc load_stage {database} {
     read_db $database
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_via_resistance
     read_constraints $::env(SDC_FUNC)
     free_scan_controls
 }

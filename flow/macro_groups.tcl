@@ -58,3 +58,16 @@ proc sram_groups {} {
     }
     return [list [lsort -dictionary $staging_names] $ahead_names]
 }
+
+# Nets from the SRAM read ports to their capture flops
+proc read_data_nets {} {
+    set nets {}
+    foreach inst [sram_instances] {
+        foreach iterm [$inst getITerms] {
+            if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    return $nets
+}

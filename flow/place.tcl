@@ -7,6 +7,7 @@ load_stage $::env(INPUT)
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_dont_use {*probe* *lpflow* *dlygate* *clkdlybuf* *dlymetal*}
 
 # ------------------------------------------------------------------------------
 # Repair

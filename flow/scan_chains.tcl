@@ -92,6 +92,30 @@ proc safe_tail {chain} {
     error "chain holds only synchronizer first stages"
 }
 
+# Each band between SRAM rows is ordered on its own, so that a chain crosses
+# each row once. A serpentine over the whole height crossed both rows in
+# every column, and those unbuffered hops of 400 um broke the slew limit.
+set south_edge [[$block getDieArea] yMax]
+set north_edge [[$block getDieArea] yMin]
+foreach inst [sram_instances] {
+    set south_edge [expr {min($south_edge, [[$inst getBBox] yMin])}]
+    set north_edge [expr {max($north_edge, [[$inst getBBox] yMax])}]
+}
+
+proc banded {flops} {
+    set bands {{} {} {}}
+    foreach flop $flops {
+        set y [lindex $flop 2]
+        set band [expr {$y < $::south_edge ? 0 : ($y > $::north_edge ? 2 : 1)}]
+        lset bands $band [concat [lindex $bands $band] [list $flop]]
+    }
+    set order {}
+    foreach band $bands {
+        if {[llength $band]} { lappend order {*}[serpentine $band] }
+    }
+    return $order
+}
+
 # Core flops are cut into stripes of equal count from west to east.
 set core_flops [lsort -integer -index 1 [lsort -integer -index 2 $core_flops]]
 set chains {}
@@ -99,9 +123,9 @@ set total [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $total / $core_chains}]
     set last  [expr {($chain + 1) * $total / $core_chains - 1}]
-    lappend chains [safe_tail [serpentine [lrange $core_flops $first $last]]]
+    lappend chains [safe_tail [banded [lrange $core_flops $first $last]]]
 }
-lappend chains [safe_tail [serpentine $apb_flops]]
+lappend chains [safe_tail [banded $apb_flops]]
 
 # ------------------------------------------------------------------------------
 # Ports
