@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.mk : sources and bench of the functional change (ECO) revision
+# eco.mk : sources, bench and layout of the ECO revision
 # ==============================================================================
 
 # The base revision's rtl/ and tb/ stay as they are. The ECO revision is the
@@ -106,3 +106,126 @@ eco-signoff-function: eco-sources
 # its own, for the cell and flop counts against the base netlist.
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR)/synth NUM_THREADS=$(ECO_THREADS) RTL_FILES="$(ECO_RTL)"
+
+# ------------------------------------------------------------------------------
+# Layout of the ECO revision
+# ------------------------------------------------------------------------------
+
+# The ECO starts from the base revision's routed database and its chain
+# report. The new logic (eco/rmap_read_reserve.sv) is synthesized alone,
+# eco/eco_patch.py finds the points of the base netlist that it joins, and
+# eco/eco_layout.tcl adds, places and routes it with every other cell locked.
+# ECO_BASE may name another base build folder, and ECO_BASE_CHAINS that
+# folder's chain report.
+ECO_BASE        ?= $(BUILD_DIR)
+ECO_BASE_CHAINS ?= $(ECO_BASE)/reports/scan_chains.txt
+ECO_BUILD       := build/rmap_target_eco
+ECO_LOGIC       := $(ECO_DIR)/logic
+ECO_SRAM_LEF    := $(ECO_BUILD)/macros/$(SRAM_NAME).lef
+ECO_SRAM_LIB    := $(ECO_BUILD)/macros/$(SRAM_NAME)_TT_1p8V_25C.lib
+ECO_NUM_THREADS ?= 4
+
+ECO_FLOW_ENV := DESIGN=$(DESIGN) NUM_THREADS=$(ECO_NUM_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+                LIB_SLOW=$(LIB_SLOW) LIB_TYPICAL=$(LIB_TYPICAL) LIB_FAST=$(LIB_FAST) \
+                SRAM_LEF=$(ECO_SRAM_LEF) SRAM_LIB=$(ECO_SRAM_LIB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+                REPORT_DIR=$(ECO_BUILD)/reports BUILD_DIR=$(ECO_BUILD)
+
+.PHONY: eco eco-logic eco-layout eco-final eco-gds
+
+# run-time copies of the base's SRAM views
+$(ECO_SRAM_LEF) $(ECO_SRAM_LIB) &: $(ECO_BASE)/6_final.odb
+	mkdir -p $(ECO_BUILD)/macros
+	cp $(ECO_BASE)/macros/$(SRAM_NAME).lef $(ECO_BASE)/macros/$(SRAM_NAME)_TT_1p8V_25C.lib $(ECO_BUILD)/macros/
+
+# The new logic alone, mapped by the flow's synthesis script.
+$(ECO_LOGIC)/read_reserve.v: eco/rmap_read_reserve.sv flow/synth.tcl $(ECO_STAMP) $(ECO_SRAM_LIB)
+	mkdir -p $(ECO_LOGIC)/reports
+	DESIGN=rmap_read_reserve NUM_THREADS=$(ECO_THREADS) LIB_SLOW=$(LIB_SLOW) SRAM_LIB=$(ECO_SRAM_LIB) \
+	    REPORT_DIR=$(ECO_LOGIC)/reports RTL_FILES="$(ECO_SRC)/rtl/rmap_pkg.sv eco/rmap_read_reserve.sv" \
+	    WINDOW_DEPTH= CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) WORK_DIR=$(ECO_LOGIC) OUTPUT=$@.tmp \
+	    yosys -c flow/synth.tcl > $(ECO_LOGIC)/synth.log 2>&1 || { tail -20 $(ECO_LOGIC)/synth.log; exit 1; }
+	mv -f $@.tmp $@
+
+eco-logic: $(ECO_LOGIC)/read_reserve.v
+
+# edit list: base points and new cells
+$(ECO_BUILD)/eco_edits.tcl: $(ECO_LOGIC)/read_reserve.v $(ECO_BASE)/6_final.odb eco/eco_patch.py
+	mkdir -p $(ECO_BUILD)/logs
+	python3 eco/eco_patch.py --base $(ECO_BASE)/6_final.v --logic $< --liberty $(LIB_SLOW) --out $@.tmp \
+	    | tee $(ECO_BUILD)/logs/eco_patch.log
+	mv -f $@.tmp $@
+
+# placement and incremental routing
+$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_edits.tcl eco/eco_layout.tcl $(ECO_SRAM_LEF) $(ECO_SRAM_LIB) $(ECO_BASE_CHAINS) \
+                          $(FLOW_COMMON) flow/route_settings.tcl flow/route_common.tcl $(SDC_FILES)
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(ECO_FLOW_ENV) INPUT=$(ECO_BASE)/6_final.odb OUTPUT=$@ EDITS=$< \
+	    CHAINS=$(ECO_BASE_CHAINS) CHAINS_OUT=$(ECO_BUILD)/reports/scan_chains.txt \
+	    $(OPENROAD) eco/eco_layout.tcl > $(ECO_BUILD)/logs/eco_layout.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/eco_layout.log; exit 1; }
+	@grep '^eco_layout:' $(ECO_BUILD)/logs/eco_layout.log | grep -v ' from its mean'
+
+# fill and views, by the base's final stage
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_route.odb flow/final.tcl
+	$(ECO_FLOW_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/final.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/6_final.log; exit 1; }
+
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.odb
+
+# views.mk names the ECO's GDS as a target of a recursive make of the whole
+# flow, so the layout is streamed here by a phony target, when the GDS is
+# older than the database.
+ECO_GDS := $(ECO_BUILD)/6_final.gds
+
+eco-gds: $(ECO_BUILD)/6_final.odb flow/stream.py
+	@if [ ! $(ECO_GDS) -nt $(ECO_BUILD)/6_final.odb ] || [ ! $(ECO_GDS) -nt flow/stream.py ]; then \
+	  $(PYTHON_EXE) flow/stream.py --def $(ECO_BUILD)/6_final.def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ECO_SRAM_LEF) \
+	    --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds \
+	    --work $(ECO_BUILD)/gds --out $(ECO_GDS) > $(ECO_BUILD)/logs/6_gds.log 2>&1 \
+	    || { rm -f $(ECO_GDS); tail -20 $(ECO_BUILD)/logs/6_gds.log; exit 1; }; \
+	fi
+
+eco-layout: $(ECO_BUILD)/5_route.odb
+eco-final:  $(ECO_BUILD)/6_final.odb
+
+# The resynthesized patched RTL is the sign-off's reference netlist.
+eco: eco-synth eco-gds
+
+# ------------------------------------------------------------------------------
+# Checks of the ECO layout
+# ------------------------------------------------------------------------------
+
+ECO_FAULTS := $(ECO_BUILD)/faults
+
+.PHONY: eco-compare eco-scan-sim eco-check-faults eco-checks
+
+# cells added or moved, clock tree and the new flops' leaves
+eco-compare: $(ECO_BUILD)/6_final.odb
+	python3 scripts/eco_compare.py --base-def $(ECO_BASE)/6_final.def --base-netlist $(ECO_BASE)/6_final.v \
+	    --eco-def $(ECO_BUILD)/6_final.def --eco-netlist $(ECO_BUILD)/6_final.v --limit 250 --flops 2
+
+# shift through every chain, the new flops included
+eco-scan-sim: $(ECO_BUILD)/6_final.odb
+	python3 scripts/scan_sim.py --netlist $(ECO_BUILD)/6_final.v --chains $(ECO_BUILD)/reports/scan_chains.txt \
+	    --work $(ECO_BUILD)/scan_sim
+
+# Each check runs on damaged copies of the views and must fail on each, for
+# the reason named.
+define expect_failure
+	@if $(1) > $(ECO_FAULTS)/$(2).log 2>&1; then echo "eco-check-faults: $(2) passed a damaged input"; exit 1; fi
+	@grep -q '$(3)' $(ECO_FAULTS)/$(2).log || { tail -5 $(ECO_FAULTS)/$(2).log; echo "eco-check-faults: $(2) failed for another reason"; exit 1; }
+	@echo "eco-check-faults: $(2) fails as it should: $$(grep -m 1 '$(3)' $(ECO_FAULTS)/$(2).log)"
+endef
+
+ECO_COMPARE_BASE := python3 scripts/eco_compare.py --base-def $(ECO_BASE)/6_final.def --base-netlist $(ECO_BASE)/6_final.v
+
+eco-check-faults: $(ECO_BUILD)/6_final.odb
+	python3 scripts/eco_faults.py --def $(ECO_BUILD)/6_final.def --netlist $(ECO_BUILD)/6_final.v --out $(ECO_FAULTS)
+	$(call expect_failure,$(ECO_COMPARE_BASE) --eco-def $(ECO_FAULTS)/moved.def --eco-netlist $(ECO_BUILD)/6_final.v,moved_cells,over the limit)
+	$(call expect_failure,$(ECO_COMPARE_BASE) --eco-def $(ECO_BUILD)/6_final.def --eco-netlist $(ECO_FAULTS)/stray_clock.v,stray_clock,no clock net of the base)
+	$(call expect_failure,$(ECO_COMPARE_BASE) --eco-def $(ECO_BUILD)/6_final.def --eco-netlist $(ECO_FAULTS)/other_leaf.v,other_leaf,lost)
+	$(call expect_failure,python3 scripts/scan_sim.py --netlist $(ECO_FAULTS)/unstitched.v --chains $(ECO_BUILD)/reports/scan_chains.txt --work $(ECO_FAULTS)/scan_unstitched,unstitched_flop,chains lost bits)
+	$(call expect_failure,python3 scripts/scan_sim.py --netlist $(ECO_BUILD)/6_final.v --chains $(ECO_BASE_CHAINS) --work $(ECO_FAULTS)/scan_base_chains,base_chain_report,the chains hold)
+
+eco-checks: eco-compare eco-scan-sim eco-check-faults

@@ -1,0 +1,332 @@
+# ==============================================================================
+# eco_layout.tcl : reserve ECO cells placed and routed into the base layout
+# ==============================================================================
+
+set ::clock_tree_built 1
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join [file dirname $eco_dir] flow load.tcl]
+source [file join $flow_dir route_settings.tcl]
+source [file join $flow_dir route_common.tcl]
+load_stage $::env(INPUT)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_global_routing_layer_adjustment met1 $route_adjust_met1
+set_global_routing_layer_adjustment met2 $route_adjust_met2
+set_global_routing_layer_adjustment met3 $route_adjust_met3
+set_global_routing_layer_adjustment met4 $route_adjust_met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_dont_use {*probe* *lpflow*}
+
+# ------------------------------------------------------------------------------
+# Incremental round
+# ------------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Netlist edits
+# ------------------------------------------------------------------------------
+
+source $::env(EDITS)
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { error "eco_layout: no instance $name in the base database" }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_layout: [$inst getName]/$pin has no net" }
+    return [$iterm getNet]
+}
+
+proc new_net {name} {
+    set full eco_reserve_[string trim $name _]
+    set net [$::block findNet $full]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $::block $full] }
+    return $net
+}
+
+# Base points are read before any rewiring, so that each names its old net.
+set touched {}
+set anchors {}
+proc resolve {word} {
+    lassign $word kind name pin
+    if {$kind eq "new"} { return [new_net $name] }
+    return [pin_net [find_inst $name] $pin]
+}
+
+foreach cell [concat $eco_cells $eco_flops] {
+    foreach {pin word} [lindex $cell 2] {
+        if {[lindex $word 0] eq "base"} {
+            dict set base_nets $word [resolve $word]
+        }
+    }
+}
+
+# rewired loads
+foreach entry $eco_replaced {
+    lassign $entry name kind inst_name pin
+    set inst [find_inst $inst_name]
+    set old [pin_net $inst $pin]
+    set net [new_net $name]
+    if {$kind eq "pin"} {
+        set iterms [list [$inst findITerm $pin]]
+    } else {
+        set iterms {}
+        foreach iterm [$old getITerms] {
+            if {[$iterm isInputSignal]} { lappend iterms $iterm }
+        }
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend touched $old $net
+    utl::report "eco_layout: [llength $iterms] loads of [$old getName] moved to [$net getName]"
+}
+
+proc connect_cell {inst connections} {
+    set places {}
+    foreach {pin word} $connections {
+        set net [expr {[lindex $word 0] eq "base" ? [dict get $::base_nets $word] : [resolve $word]}]
+        [$inst findITerm $pin] connect $net
+        lappend ::touched $net
+        if {[lindex $word 0] eq "base"} {
+            lappend places [[find_inst [lindex $word 1]] getLocation]
+        }
+    }
+    dict set ::anchors [$inst getName] $places
+}
+
+# gates
+set new_insts {}
+foreach cell $eco_cells {
+    lassign $cell name master_name connections
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    connect_cell $inst $connections
+    lappend new_insts $inst
+}
+
+# Each flop takes its reset and scan enable from a register of the same module.
+set new_flops {}
+foreach flop $eco_flops {
+    lassign $flop name master_name connections template_name reset_pin
+    set template [find_inst $template_name]
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    connect_cell $inst $connections
+    set template_reset [$template findITerm RESET_B]
+    if {$template_reset eq "NULL"} { set template_reset [$template findITerm SET_B] }
+    [$inst findITerm $reset_pin] connect [$template_reset getNet]
+    [$inst findITerm SCE] connect [pin_net $template SCE]
+    dict lappend anchors $name [$template getLocation]
+    lappend new_insts $inst
+    lappend new_flops [list $inst $template]
+}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# A cell sits at the mean of the base registers it reads and of the new cells
+# it shares a net with.
+proc neighbours {inst} {
+    set others {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![string match eco_reserve_* [$net getName]]} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst && [dict exists $::positions [[$other getInst] getName]]} {
+                lappend others [[$other getInst] getName]
+            }
+        }
+    }
+    return $others
+}
+
+set positions {}
+foreach inst $new_insts { dict set positions [$inst getName] {} }
+for {set pass 0} {$pass < 20} {incr pass} {
+    foreach inst $new_insts {
+        set points [dict get $anchors [$inst getName]]
+        foreach other [neighbours $inst] {
+            set place [dict get $positions $other]
+            if {$place ne ""} { lappend points $place }
+        }
+        if {![llength $points]} continue
+        set x 0.0
+        set y 0.0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        dict set positions [$inst getName] [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
+    }
+}
+foreach inst $new_insts {
+    set place [dict get $positions [$inst getName]]
+    if {$place eq ""} { error "eco_layout: [$inst getName] has no placed neighbour" }
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+}
+
+# Every other cell is locked, so that only the new ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $new_insts {
+    lassign [dict get $positions [$inst getName]] x y
+    lassign [$inst getLocation] placed_x placed_y
+    utl::report [format "eco_layout: %-52s %-28s at %8.2f %8.2f, %6.1f um from its mean" [$inst getName] \
+        [[$inst getMaster] getName] [expr {$placed_x / 1000.0}] [expr {$placed_y / 1000.0}] \
+        [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / 1000.0}]]
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Clock leaves
+# ------------------------------------------------------------------------------
+
+# A leaf is the net of a clock buffer that drives register clock pins, traced
+# through buffers to its port.
+proc clock_port {net} {
+    for {set level 0} {$level < 32} {incr level} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {__(clk)?(buf|inv)_\d+$} [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set leaves [$net getName] [list $net [$iterm getInst]] }
+    }
+}
+
+proc distance {first second} {
+    lassign [$first getLocation] x0 y0
+    lassign [$second getLocation] x1 y1
+    return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+set clock_report {}
+foreach pair $new_flops {
+    lassign $pair flop template
+    set root [clock_port [[$template findITerm CLK] getNet]]
+    set best ""
+    foreach {name leaf} $leaves {
+        lassign $leaf net driver
+        if {![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]} continue
+        set length [distance $flop $driver]
+        if {$best ne "" && $length >= $best_length} continue
+        if {[clock_port $net] ne $root} continue
+        set best $net
+        set best_length $length
+    }
+    if {$best eq ""} { error "eco_layout: no clock leaf of $root for [$flop getName]" }
+    [$flop findITerm CLK] connect $best
+    lappend touched $best
+    lappend clock_report [list [$flop getName] [$best getName] $root [format %.1f [expr {$best_length / 1000.0}]]]
+    utl::report "eco_layout: [$flop getName] on leaf [$best getName] of $root, [format %.1f [expr {$best_length / 1000.0}]] um from its buffer"
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Each flop joins the core chain at the nearest chain flop, between it and the
+# next one, so no chain end or port gate changes.
+set chain_lines {}
+set chains {}
+set chain ""
+foreach line [split [read [open $::env(CHAINS)]] "\n"] {
+    if {[regexp {^chain (\d+)$} $line -> chain]} { dict set chains $chain {}; continue }
+    if {$chain ne "" && [regexp {^\s*\d+\s+(\S+)$} $line -> name]} { dict lappend chains $chain $name }
+    if {$chain eq ""} { lappend chain_lines $line }
+}
+
+foreach pair $new_flops {
+    lassign $pair flop template
+    set root [clock_port [[$flop findITerm CLK] getNet]]
+    set best ""
+    dict for {index order} $chains {
+        set first [[find_inst [lindex $order 0]] findITerm CLK]
+        if {[clock_port [$first getNet]] ne $root} continue
+        for {set position 0} {$position < [llength $order] - 1} {incr position} {
+            set length [distance $flop [find_inst [lindex $order $position]]]
+            if {$best eq "" || $length < $best_length} {
+                set best [list $index $position]
+                set best_length $length
+            }
+        }
+    }
+    lassign $best index position
+    set order [dict get $chains $index]
+    set previous [find_inst [lindex $order $position]]
+    set next [find_inst [lindex $order $position+1]]
+    [$flop findITerm SCD] connect [pin_net $previous Q]
+    set data [$next findITerm SCD]
+    $data disconnect
+    $data connect [pin_net $flop Q]
+    lappend touched [pin_net $previous Q] [pin_net $flop Q]
+    dict set chains $index [linsert $order $position+1 [$flop getName]]
+    utl::report "eco_layout: [$flop getName] in chain $index after [$previous getName]"
+}
+
+set report [open $::env(CHAINS_OUT) w]
+foreach line $chain_lines {
+    if {[regexp {^(\d+)(\s+\S+\s+)(\d+)(\s.*)$} $line -> index clock count rest]} {
+        set line [format "%-6d %-5s %6d%s" $index [string trim $clock] [llength [dict get $chains $index]] $rest]
+    }
+    if {$line ne ""} { puts $report $line }
+}
+dict for {index order} $chains {
+    puts $report ""
+    puts $report "chain $index"
+    set position 0
+    foreach name $order { puts $report [format "%6d %s" $position $name]; incr position }
+}
+close $report
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set destroyed 0
+foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+utl::report "eco_layout: [llength $new_insts] cells added, wires of $destroyed nets removed"
+global_route -end_incremental -congestion_report_file [file join $::env(REPORT_DIR) eco_congestion.rpt]
+
+set antenna_rounds 3
+route_with_antenna_repair eco_route_drc.rpt
+
+report_to eco_antennas.txt {
+    check_antennas -verbose
+}
+write_stage $::env(OUTPUT)

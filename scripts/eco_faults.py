@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco_faults.py : damaged copies of the ECO views for its own checks
+# ==============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+
+def fail(message):
+    print(f"eco_faults: FAIL {message}")
+    sys.exit(1)
+
+
+# Moves the first cells of the COMPONENTS section one site east.
+def moved_cells(text, count):
+    moved = 0
+
+    def shift(match):
+        nonlocal moved
+        if moved >= count or "__fill_" in match.group(0) or "__tapvpwrvgnd_" in match.group(0):
+            return match.group(0)
+        moved += 1
+        return f"{match.group(1)}( {int(match.group(2)) + 460} {match.group(3)} )"
+
+    start = text.index("\nCOMPONENTS")
+    end = text.index("\nEND COMPONENTS")
+    section = re.sub(r"(- \S+ \S+ .*?\+ PLACED )\( (\d+) (\d+) \)", shift, text[start:end])
+    if moved < count:
+        fail(f"only {moved} cells to move")
+    return text[:start] + section + text[end:]
+
+
+def instance_body(text, instance):
+    match = re.search(r"\s\\?" + re.escape(instance) + r"\s+\(", text)
+    if not match:
+        fail(f"no instance {instance}")
+    return match.end(), text.index(");", match.end())
+
+
+def connection(text, instance, pin):
+    start, end = instance_body(text, instance)
+    match = re.search(r"\." + pin + r"\(([^)]*)\)", text[start:end])
+    if not match:
+        fail(f"{instance} has no pin {pin}")
+    return match.group(1)
+
+
+# Gives an instance's pin another net.
+def rewired(text, instance, pin, net):
+    start, end = instance_body(text, instance)
+    body = text[start:end]
+    new_body, count = re.subn(r"\." + pin + r"\([^)]*\)", f".{pin}({net})", body)
+    if count != 1:
+        fail(f"{instance} has no pin {pin}")
+    return text[:start] + new_body + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    # 300 cells moved
+    text = open(args.def_path).read()
+    with open(os.path.join(args.out, "moved.def"), "w") as handle:
+        handle.write(moved_cells(text, 300))
+
+    # a new flop on a net of its own
+    netlist = open(args.netlist).read()
+    with open(os.path.join(args.out, "stray_clock.v"), "w") as handle:
+        handle.write(rewired(netlist, "read_ahead_reserve$_DFF_PN0_", "CLK", "eco_stray_clock"))
+
+    # a base register moved to the clock leaf of another
+    clock = connection(netlist, "read_ahead_free[0]$_DFF_PN0_", "CLK")
+    with open(os.path.join(args.out, "other_leaf.v"), "w") as handle:
+        handle.write(rewired(netlist, "cfg_key[0]$_DFFE_PN0P_", "CLK", clock))
+
+    # a new flop looped on itself, out of its chain
+    output = connection(netlist, "read_ahead_reserve$_DFF_PN0_", "Q")
+    with open(os.path.join(args.out, "unstitched.v"), "w") as handle:
+        handle.write(rewired(netlist, "read_ahead_reserve$_DFF_PN0_", "SCD", output))
+    print(f"eco_faults: moved.def, stray_clock.v, other_leaf.v and unstitched.v written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()
