@@ -137,6 +137,12 @@ $(ECO_SRAM_LEF) $(ECO_SRAM_LIB) &: $(ECO_BASE)/6_final.odb
 	mkdir -p $(ECO_BUILD)/macros
 	cp $(ECO_BASE)/macros/$(SRAM_NAME).lef $(ECO_BASE)/macros/$(SRAM_NAME)_TT_1p8V_25C.lib $(ECO_BUILD)/macros/
 
+# A generated file that comes out the same keeps its date, so that a new
+# patch stamp does not route the ECO again.
+define keep_if_same
+	@if cmp -s $(1).tmp $(1); then rm -f $(1).tmp; else mv -f $(1).tmp $(1); fi
+endef
+
 # The new logic alone, mapped by the flow's synthesis script.
 $(ECO_LOGIC)/read_reserve.v: eco/rmap_read_reserve.sv flow/synth.tcl $(ECO_STAMP) $(ECO_SRAM_LIB)
 	mkdir -p $(ECO_LOGIC)/reports
@@ -144,7 +150,7 @@ $(ECO_LOGIC)/read_reserve.v: eco/rmap_read_reserve.sv flow/synth.tcl $(ECO_STAMP
 	    REPORT_DIR=$(ECO_LOGIC)/reports RTL_FILES="$(ECO_SRC)/rtl/rmap_pkg.sv eco/rmap_read_reserve.sv" \
 	    WINDOW_DEPTH= CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) WORK_DIR=$(ECO_LOGIC) OUTPUT=$@.tmp \
 	    yosys -c flow/synth.tcl > $(ECO_LOGIC)/synth.log 2>&1 || { tail -20 $(ECO_LOGIC)/synth.log; exit 1; }
-	mv -f $@.tmp $@
+	$(call keep_if_same,$@)
 
 eco-logic: $(ECO_LOGIC)/read_reserve.v
 
@@ -152,8 +158,9 @@ eco-logic: $(ECO_LOGIC)/read_reserve.v
 $(ECO_BUILD)/eco_edits.tcl: $(ECO_LOGIC)/read_reserve.v $(ECO_BASE)/6_final.odb eco/eco_patch.py
 	mkdir -p $(ECO_BUILD)/logs
 	python3 eco/eco_patch.py --base $(ECO_BASE)/6_final.v --logic $< --liberty $(LIB_SLOW) --out $@.tmp \
-	    | tee $(ECO_BUILD)/logs/eco_patch.log
-	mv -f $@.tmp $@
+	    > $(ECO_BUILD)/logs/eco_patch.log || { cat $(ECO_BUILD)/logs/eco_patch.log; exit 1; }
+	@cat $(ECO_BUILD)/logs/eco_patch.log
+	$(call keep_if_same,$@)
 
 # placement and incremental routing
 $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_edits.tcl eco/eco_layout.tcl $(ECO_SRAM_LEF) $(ECO_SRAM_LIB) $(ECO_BASE_CHAINS) \

@@ -134,6 +134,17 @@ global_connect
 # Placement
 # ------------------------------------------------------------------------------
 
+proc lock_others {insts} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $insts $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
 # A cell sits at the mean of the base registers it reads and of the new cells
 # it shares a net with.
 proc neighbours {inst} {
@@ -177,13 +188,7 @@ foreach inst $new_insts {
 }
 
 # Every other cell is locked, so that only the new ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+set locked [lock_others $new_insts]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst $new_insts {
@@ -313,18 +318,73 @@ close $report
 # Routing
 # ------------------------------------------------------------------------------
 
-set destroyed 0
-foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+proc destroy_wires {nets} {
+    set destroyed 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
     }
+    return $destroyed
 }
+
+proc route_round {round} {
+    detailed_route -output_drc [file join $::env(REPORT_DIR) eco_route_drc_$round.rpt] \
+        -droute_end_iter $::route_iterations -verbose 1
+}
+
+set touched [lsort -unique $touched]
+set destroyed [destroy_wires $touched]
 utl::report "eco_layout: [llength $new_insts] cells added, wires of $destroyed nets removed"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORT_DIR) eco_congestion.rpt]
+route_round 0
 
-set antenna_rounds 3
-route_with_antenna_repair eco_route_drc.rpt
+# ------------------------------------------------------------------------------
+# Antennas of the changed nets
+# ------------------------------------------------------------------------------
+
+# Only the nets that the ECO rerouted are judged and repaired: the base
+# carries antenna violations of its own (on the pending list), and a global
+# repair_antennas would add diodes and new routes across the whole block. A
+# violating net gets a diode beside each of its input pins.
+set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
+set diode_limit  60
+set diodes       {}
+for {set round 1} {$round <= 2} {incr round} {
+    set violators {}
+    foreach net $touched {
+        if {[check_antennas -net [$net getName]]} { lappend violators $net }
+    }
+    utl::report "eco_layout: antenna round $round, [llength $violators] changed nets over the ratio: [lmap net $violators { $net getName }]"
+    if {![llength $violators]} break
+
+    global_route -start_incremental
+    set added {}
+    foreach net $violators {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode_master} continue
+            set diode [odb::dbInst_create $block $diode_master eco_antenna[expr {[llength $diodes] + [llength $added]}]]
+            [$diode findITerm DIODE] connect $net
+            $diode setLocation {*}[[$iterm getInst] getLocation]
+            $diode setPlacementStatus PLACED
+            lappend added $diode
+        }
+    }
+    if {[llength $diodes] + [llength $added] > $diode_limit} {
+        error "eco_layout: [expr {[llength $diodes] + [llength $added]}] diodes needed, more than $diode_limit"
+    }
+    global_connect
+    set locked [lock_others $added]
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    destroy_wires $violators
+    global_route -end_incremental
+    route_round $round
+    set diodes [concat $diodes $added]
+}
+utl::report "eco_layout: [llength $diodes] diodes added"
 
 report_to eco_antennas.txt {
     check_antennas -verbose
