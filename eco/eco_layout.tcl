@@ -54,7 +54,7 @@ proc new_net {name} {
 
 # Base points are read before any rewiring, so that each names its old net.
 set touched {}
-set anchors {}
+set taps {}
 proc resolve {word} {
     lassign $word kind name pin
     if {$kind eq "new"} { return [new_net $name] }
@@ -91,17 +91,19 @@ foreach entry $eco_replaced {
     utl::report "eco_layout: [llength $iterms] loads of [$old getName] moved to [$net getName]"
 }
 
+# A tap on a register output may move to any copy of that output in its
+# buffer tree; a tap on a next state stays at its register.
 proc connect_cell {inst connections} {
-    set places {}
     foreach {pin word} $connections {
         set net [expr {[lindex $word 0] eq "base" ? [dict get $::base_nets $word] : [resolve $word]}]
         [$inst findITerm $pin] connect $net
         lappend ::touched $net
         if {[lindex $word 0] eq "base"} {
-            lappend places [[find_inst [lindex $word 1]] getLocation]
+            lassign $word kind name base_pin
+            set movable [expr {$base_pin in {Q X Y}}]
+            dict lappend ::taps [$inst getName] [list [$inst findITerm $pin] $movable [find_inst $name]]
         }
     }
-    dict set ::anchors [$inst getName] $places
 }
 
 # gates
@@ -124,7 +126,7 @@ foreach flop $eco_flops {
     if {$template_reset eq "NULL"} { set template_reset [$template findITerm SET_B] }
     [$inst findITerm $reset_pin] connect [$template_reset getNet]
     [$inst findITerm SCE] connect [pin_net $template SCE]
-    dict lappend anchors $name [$template getLocation]
+    dict lappend taps $name [list NULL 0 $template]
     lappend new_insts $inst
     lappend new_flops [list $inst $template]
 }
@@ -145,13 +147,23 @@ proc lock_others {insts} {
     return $locked
 }
 
-# A cell sits at the mean of the base registers it reads and of the new cells
-# it shares a net with.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# A cell sits at the weighted mean of its taps on the base (three times) and
+# of the new cells it shares a net with. The outputs of the new flops settle
+# early in the cycle, so their loads are placed by their other nets.
 proc neighbours {inst} {
     set others {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![string match eco_reserve_* [$net getName]]} continue
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && $driver ne $inst && [string match sky130_fd_sc_hd__sdf* [[$driver getMaster] getName]]} continue
         foreach other [$net getITerms] {
             if {[$other getInst] ne $inst && [dict exists $::positions [[$other getInst] getName]]} {
                 lappend others [[$other getInst] getName]
@@ -161,25 +173,97 @@ proc neighbours {inst} {
     return $others
 }
 
-set positions {}
-foreach inst $new_insts { dict set positions [$inst getName] {} }
-for {set pass 0} {$pass < 20} {incr pass} {
-    foreach inst $new_insts {
-        set points [dict get $anchors [$inst getName]]
-        foreach other [neighbours $inst] {
-            set place [dict get $positions $other]
-            if {$place ne ""} { lappend points $place }
+proc taps_of {inst} {
+    return [expr {[dict exists $::taps [$inst getName]] ? [dict get $::taps [$inst getName]] : {}}]
+}
+
+proc tap_places {inst} {
+    set places {}
+    foreach tap [taps_of $inst] {
+        lassign $tap iterm movable base
+        set place [expr {$movable ? [[driver_of [$iterm getNet]] getLocation] : [$base getLocation]}]
+        lappend places $place $place $place
+    }
+    return $places
+}
+
+proc place_new_cells {} {
+    foreach inst $::new_insts { dict set ::positions [$inst getName] {} }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        foreach inst $::new_insts {
+            set points [tap_places $inst]
+            foreach other [neighbours $inst] {
+                set place [dict get $::positions $other]
+                if {$place ne ""} { lappend points $place }
+            }
+            if {![llength $points]} continue
+            set x 0.0
+            set y 0.0
+            foreach point $points {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+            }
+            dict set ::positions [$inst getName] [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
         }
-        if {![llength $points]} continue
-        set x 0.0
-        set y 0.0
-        foreach point $points {
-            set x [expr {$x + [lindex $point 0]}]
-            set y [expr {$y + [lindex $point 1]}]
-        }
-        dict set positions [$inst getName] [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
     }
 }
+
+# The non-inverting buffer tree below a net, itself included.
+proc buffer_tree {net} {
+    set tree [list $net]
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+        foreach iterm [[lindex $tree $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL" && [lsearch -exact $tree $output] < 0} { lappend tree $output }
+            }
+        }
+    }
+    return $tree
+}
+
+# Each register-output tap moves to the copy whose driver is nearest.
+proc retap {} {
+    set moved 0
+    foreach inst $::new_insts {
+        lassign [dict get $::positions [$inst getName]] x y
+        foreach tap [taps_of $inst] {
+            lassign $tap iterm movable base
+            if {!$movable} continue
+            set best ""
+            foreach net [buffer_tree [dict get $::tap_roots $iterm]] {
+                lassign [[driver_of $net] getLocation] net_x net_y
+                set length [expr {abs($net_x - $x) + abs($net_y - $y)}]
+                if {$best eq "" || $length < $best_length} {
+                    set best $net
+                    set best_length $length
+                }
+            }
+            if {$best ne [$iterm getNet]} {
+                $iterm disconnect
+                $iterm connect $best
+                lappend ::touched $best
+                incr moved
+            }
+        }
+    }
+    return $moved
+}
+
+set tap_roots {}
+dict for {name list} $taps {
+    foreach tap $list {
+        set iterm [lindex $tap 0]
+        if {$iterm ne "NULL"} { dict set tap_roots $iterm [$iterm getNet] }
+    }
+}
+set positions {}
+for {set round 0} {$round < 3} {incr round} {
+    place_new_cells
+    utl::report "eco_layout: [retap] taps moved to nearer copies"
+}
+place_new_cells
 foreach inst $new_insts {
     set place [dict get $positions [$inst getName]]
     if {$place eq ""} { error "eco_layout: [$inst getName] has no placed neighbour" }
@@ -188,9 +272,45 @@ foreach inst $new_insts {
 }
 
 # Every other cell is locked, so that only the new ones are legalized.
-set locked [lock_others $new_insts]
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+proc legalize {} {
+    set locked [lock_others $::new_insts]
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+legalize
+
+# Slew and load of the new nets are repaired with every base cell and net
+# held, so that buffers and sizes change on the new logic only.
+set held {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && [lsearch -exact $new_insts $inst] < 0} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![string match eco_reserve_* [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+set names {}
+foreach inst [$block getInsts] { dict set names [$inst getName] 1 }
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+        lappend new_insts $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { lappend touched [$iterm getNet] }
+        }
+        dict set positions [$inst getName] [$inst getLocation]
+    }
+}
+foreach object $held { $object setDoNotTouch 0 }
+global_connect
+
+legalize
 foreach inst $new_insts {
     lassign [dict get $positions [$inst getName]] x y
     lassign [$inst getLocation] placed_x placed_y
@@ -334,6 +454,12 @@ proc route_round {round} {
         -droute_end_iter $::route_iterations -verbose 1
 }
 
+# The first ECO round left clk_root_net open at clk_delay_16/A (sign-off
+# routing), a net that it had not touched, so its wire is routed again here.
+foreach name {clk_root_net} {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { lappend touched $net }
+}
 set touched [lsort -unique $touched]
 set destroyed [destroy_wires $touched]
 utl::report "eco_layout: [llength $new_insts] cells added, wires of $destroyed nets removed"
