@@ -482,7 +482,9 @@ for {set round 1} {$round <= 2} {incr round} {
     foreach net $touched {
         if {[check_antennas -net [$net getName]]} { lappend violators $net }
     }
-    utl::report "eco_layout: antenna round $round, [llength $violators] changed nets over the ratio: [lmap net $violators { $net getName }]"
+    # The names go out by puts, since the logger reads braces in a message as
+    # format fields.
+    puts "eco_layout: antenna round $round, [llength $violators] changed nets over the ratio: [join [lmap net $violators { $net getName }]]"
     if {![llength $violators]} break
 
     global_route -start_incremental
