@@ -268,26 +268,56 @@ level 2 buffers and ``clkbuf_1`` steps ahead of each leaf buffer, until the
 latest sink of each unit is near the latest of the tree. Added delay never
 moves the latest sink.
 
-6.2 Latency and skew
+6.2 Insertion delay budget
+--------------------------
+
+A clkbuf_16 at ss takes about 0.2 ns with no load and about 1 ns more for
+each picofarad that it drives, and its input slew adds to that. The wire
+that a stage drives therefore sets its delay, and the path from the pin to
+the farthest flops, in the northeast of the central region, is about
+4,500 um long. The stages of that path at ss, on global routes with the
+slow corner's wire spread (run 14), are listed below.
+
+===========================  ========  ===========================
+Stage                        Delay     Drives
+===========================  ========  ===========================
+Port to root                 0.04 ns   the root's input
+Root                         0.45 ns   1,240 um of spine
+Spine repeater               0.67 ns   1,240 um of spine
+Level 1                      0.62 ns   about 750 um
+Level 2                      0.70 ns   about 400 um and a node
+Level 3                      0.53 ns   a leaf region
+Leaf                         0.31 ns   at most 16 flops
+Sum                          3.32 ns
+===========================  ========  ===========================
+
+A gate takes the place of a buffer and is 0.1 to 0.3 ns slower. Balancing
+brings every sink up to the latest, so the insertion delay is the latest
+branch, not the sum above. The limit of 3.8 ns leaves about 0.5 ns for the
+slowest branch, the gates and the detours of the detailed routes. The south
+tree, whose head and repeater drive 750 um each, is the slowest branch of
+run 14 at 4.0 ns.
+
+6.3 Latency and skew
 --------------------
 
-The figures of the built tree at the placed design, with placement
-parasitics, are given below (run 11). Each sink counts at the midpoint of its
+The figures of the balanced tree of run 14 at the tree stage, on global
+routes with the corner's wire spread, are given below, beside those of the
+trunk tree of run 13 once routed. Each sink counts at the midpoint of its
 early and late arrival.
 
 ==========================  =========  =========  =========  ========
-Figure                      ss         tt         ff         Limit
+Figure, run 14 tree stage   ss         tt         ff         Limit
 ==========================  =========  =========  =========  ========
-Insertion delay, least      2.93 ns    1.75 ns    1.24 ns
-Insertion delay, most       3.62 ns    2.10 ns    1.45 ns    3.8 ns
-Skew                        0.69 ns    0.35 ns    0.21 ns    0.7 ns
-Clock pin slew, worst       0.44 ns    0.32 ns    0.27 ns    0.15 ns at tt
+Insertion delay, least      3.36 ns    1.89 ns    1.27 ns
+Insertion delay, most       4.09 ns    2.24 ns    1.47 ns    3.8 ns
+Skew                        0.73 ns    0.35 ns    0.20 ns    0.7 ns
 ==========================  =========  =========  =========  ========
 
-The tree meets the insertion delay and skew limits at every corner, with
-12 ps of skew to spare at ss. At tt, 46 sinks are at 156 to 157 ps and the
-first stage of the core reset synchronizer is at 318 ps, over the clock-pin
-slew limit.
+The trunk tree of run 13 read 4.43 ns and 1.55 ns at ss on sign-off's
+parasitics of the routed layout, against 3.94 ns and 1.07 ns on global
+routes without the corner's wire spread and 4.16 ns and 1.12 ns with it.
+The figures of run 14 once routed are in its run record.
 
 7 Scan chains
 =============
