@@ -103,3 +103,68 @@ kept the antenna rounds after detailed routing at zero and made its final
 database from the routed one.
 
 .. image:: img/14_routed.png
+
+Whole sign-off run
+------------------
+
+``make signoff`` ran on the GDS of this run (flow at commit 4a9988f). It
+passed 26 checks, among them routing, DRC (2,477 s), LVS, IR drop (0.43%),
+power (169.1 mW), equivalence, gate simulation and crossings. Antenna,
+slack, clocks and electrical stayed open, and record failed because
+runs/signoff.csv lacked nine figures and the cell area had moved from
+906,078 to 928,785 um2, so the verdict was ``SIGNOFF FAIL``. The file was
+renewed afterwards by ``signoff run --only
+bench,size,placement,routing,power,ir,slack,clocks,exceptions,goals
+--record`` on the same layout.
+
+============  ======  ==========================================================
+Check         Result  Figure or first failure
+============  ======  ==========================================================
+slack         open    setup -0.90 ns at ss in func on ``a1_access``, 5 of 28,374
+                      endpoints; tt, ff and shift meet setup, and hold is met
+                      everywhere (+0.18, +0.05 and +0.02 ns at ss, tt and ff)
+clocks        open    clock-pin slew 450.9 ps at tt, 600 of 13,939 pins over;
+                      port register skew 0.539 ns at ss against 0.5 ns, 1 of 1,658
+electrical    open    10 pins over 1 ns of slew at ss, the worst the scan input of
+                      ``ra_write_data[46]`` (1.73 ns), and ``dout1[19]`` of
+                      ``u_read_ahead_sram_1`` at 132.8 fF
+antenna       open    209 nets, the worst 629.8 against 400 on met3
+============  ======  ==========================================================
+
+The project's own checks on the final views:
+
+=======================  ======  =====================================================
+Check                    Result  Figure
+=======================  ======  =====================================================
+Scan shift simulation    pass    8 chains, 13,939 flops, no bit lost
+Four-state check         pass    no control output unknown after reset
+Clock check, ss          fail    insertion 4.30 ns, skew 1.17 ns (run 13: 4.43, 1.55)
+Clock check, tt          fail    skew 0.54 ns, met (run 13: 0.80); 600 pins over 150 ps
+Clock check, ff          pass    insertion 1.50 ns, skew 0.32 ns (run 13: 0.43)
+Floorplan check          fail    51.4% of the core covered; 24 of 280 read data loads
+                                 are diodes; scan outputs of six chains read as not
+                                 gated by ``scan_mode``
+=======================  ======  =====================================================
+
+The tree stage's latest sink at ss (4.09 ns) came within 0.21 ns of
+sign-off's routed figure (4.30 ns), against 0.81 ns for run 13's tree on
+placement estimates. Its skew did not: 0.73 ns at the tree stage against
+1.17 ns once routed, from sinks that arrive early (3.13 ns at the earliest).
+
+Findings
+--------
+
+* The antenna repair at global route releases the read data nets for the
+  diodes, and on two of them (``dout1[19]`` of ``u_read_ahead_sram_1`` and
+  ``dout1[7]`` of ``u_read_ahead_sram_2``) it put eleven diodes each, which
+  breaks the SRAM pin's capacitance and fanout limits and the floorplan
+  check. The nets should stay closed to it.
+* 600 clock pins exceed 150 ps at tt, against 81 in run 13: leaves of 16
+  pins are too large on the routed wires, and the worst pins sit below
+  clock gates (``range_base``).
+* The scan input buffers drive up to 2.4 mm to the first flop of a chain,
+  and repair does not buffer those nets (``scan_input6``, 1.73 ns).
+* The floorplan check follows each scan output only one cell back from
+  its port buffer, and a repair buffer between the ``scan_mode`` gate and
+  the port buffer now stands there, although the scan shift simulation and
+  the function are unchanged. The check, not the design, needs the fix.

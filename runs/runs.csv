@@ -13,3 +13,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 11_scripted_clock_tree,87d2ce2,cts,-0.09,-0.16,0.04,,,,scripted trunks and leaves; insertion 3.62 ns and skew 0.69 ns at ss; 46 sinks over 150 ps slew at tt
 12_first_detailed_route,a08a34f,final,-0.70,-5.82,-0.16,0,15396,906078,router capped at four iterations; repair on routes stops at RSZ-0074; IR 0.44%; LVS 987 shorts; 188 antenna nets
 13_detailed_route_to_the_end,f14fb71,final,-0.70,-5.75,-0.16,0,0,906078,router uncapped: 0 violations after 13 iterations in one hour; routing DRC and LVS pass; 198 antenna nets; clock tree misses on routed parasitics
+14_spine_and_balanced_tree,4a9988f,final,-0.90,-1.88,0.02,0,0,928785,spine and three-level tree balanced on global routes; tree stage 4.09 ns and signoff 4.30 ns insertion at ss; skew 1.17 ns ss and 0.54 tt; hold met everywhere; 209 antenna nets; 600 clock pins over 150 ps at tt
+16_eco_layout_on_run13,7b4c3b2,final,-0.69,,-0.16,,0,,ECO layout patch on run 13's base: 61 cells added and none moved; clock nets unchanged; equiv frozen placement routing pass; 13 more slew pins
+17_repair_round_on_run13,rrep,route_repair,-0.87,,0.03,,0,,repair round on run 13's routed layout with signoff's extraction: hold met at every corner and antennas 198 to 0; setup 0.17 ns worse and 129 slew pins after rerouting 8455 nets; 178 min
