@@ -135,7 +135,8 @@ P2         ``rmap_parser``   header shift register, header CRC-8 four bytes a cy
 P3         ``rmap_parser``   logical address, key, instruction and length checks, 41-bit
                              end address E = A + L - 1
 P4         ``rmap_parser``   descriptor register, held until granted
-A0         ``rmap_admit``    round-robin pick of one port, pick register
+A0         ``rmap_admit``    round-robin pick of one port, pick register with the
+                             command's A and E
 A1         ``rmap_admit``    check against the 8 active ranges, A1 register
 A2         ``rmap_window``   range compare with pending entries, entry and page
                              allocation, entry write, grant decision
@@ -147,10 +148,18 @@ The header CRC is checked when the last header word arrives, four to seven
 words into the packet. The end address is formed in P3, so no adder lies in
 any admission stage. The arbiter picks round-robin among the ports whose
 descriptor is valid, and skips a port while it is in the pick register or the
-A1 register and in the cycle in which its grant is shown. The pick is
-registered one cycle ahead of A1, so the range check starts from a one-hot
-select. A1 skips the range check for a command that the parser has already
-refused.
+A1 register and in the cycle in which its grant is shown. A1 skips the range
+check for a command that the parser has already refused.
+
+The pick register also holds the start address A and end address E of the
+picked command, taken from its parser by the arbiter's choice. The range
+compares of A1 therefore start from flops, and no mux by the pick lies ahead
+of them. The parser holds its descriptor until it sees its grant, and a port
+is picked only while its grant is low, so the copies always equal the
+descriptor in A1. The other fields (write, reply, status, length and page
+count) are taken in A1 by the one-hot pick, because they pass no compare.
+This keeps the A1 path to ``a1_access`` and ``a1_status`` at the 40-bit
+compares, their OR and the status choice.
 
 A2 is the one-cycle admission loop. In one cycle it compares the command's
 range [A, E] with the stored ranges of every pending entry, encodes the lowest

@@ -103,8 +103,8 @@ module rmap_admit
   // Port arbiter
   // ===========================================================================
 
-  // The round-robin choice is registered one cycle ahead of A1, so the range
-  // check starts from a one-hot select. A port is skipped while it is
+  // The round-robin choice is registered one cycle ahead of A1, so A1 takes
+  // most descriptor fields by a one-hot select. A port is skipped while it is
   // selected, in A1, or in the cycle its grant is shown to its parser,
   // because its descriptor is still valid then.
 
@@ -136,17 +136,43 @@ module rmap_admit
     end
   end
 
+  // The address and end of the chosen command are copied with the pick, so
+  // the range check in A1 starts from flops instead of a mux by the pick. The
+  // copy equals the parser's fields in A1, because a port is chosen only
+  // while its grant is low and its parser holds the descriptor until it sees
+  // the grant.
+
+  logic [39:0] choice_address;
+  logic [39:0] choice_end;
+  logic [39:0] pick_address;
+  logic [39:0] pick_end;
+
+  always_comb begin
+    choice_address = 40'd0;
+    choice_end     = 40'd0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (choice[port]) begin
+        choice_address = choice_address | cmd_address[40*port +: 40];
+        choice_end     = choice_end     | cmd_end[41*port +: 40];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pointer   <= 2'd0;
-      pick      <= 4'd0;
-      pick_port <= 2'd0;
+      pointer      <= 2'd0;
+      pick         <= 4'd0;
+      pick_port    <= 2'd0;
+      pick_address <= 40'd0;
+      pick_end     <= 40'd0;
     end else begin
       if (choice != 4'd0) begin
         pointer <= choice_port + 2'd1;
       end
-      pick      <= choice;
-      pick_port <= choice_port;
+      pick         <= choice;
+      pick_port    <= choice_port;
+      pick_address <= choice_address;
+      pick_end     <= choice_end;
     end
   end
 
@@ -159,25 +185,19 @@ module rmap_admit
   logic        pick_write;
   logic        pick_reply;
   logic [7:0]  pick_status;
-  logic [39:0] pick_address;
-  logic [39:0] pick_end;
   logic [10:0] pick_length;
 
   always_comb begin
-    pick_write   = 1'b0;
-    pick_reply   = 1'b0;
-    pick_status  = 8'd0;
-    pick_address = 40'd0;
-    pick_end     = 40'd0;
-    pick_length  = 11'd0;
+    pick_write  = 1'b0;
+    pick_reply  = 1'b0;
+    pick_status = 8'd0;
+    pick_length = 11'd0;
     for (int port = 0; port < PORTS; port++) begin
       if (pick[port]) begin
-        pick_write   = pick_write   | cmd_write[port];
-        pick_reply   = pick_reply   | cmd_reply[port];
-        pick_status  = pick_status  | cmd_status[8*port +: 8];
-        pick_address = pick_address | cmd_address[40*port +: 40];
-        pick_end     = pick_end     | cmd_end[41*port +: 40];
-        pick_length  = pick_length  | cmd_length[11*port +: 11];
+        pick_write  = pick_write  | cmd_write[port];
+        pick_reply  = pick_reply  | cmd_reply[port];
+        pick_status = pick_status | cmd_status[8*port +: 8];
+        pick_length = pick_length | cmd_length[11*port +: 11];
       end
     end
   end
