@@ -1,10 +1,10 @@
 ==================================
-14 Admission path after the pick
+15 Admission path after the pick
 ==================================
 
 Run 13 missed setup at ss by 0.70 ns on the path from ``u_admit.pick[1]`` to
-``a1_access``, and the clock tree stage of the new layout missed by 0.49 ns
-on three endpoints. The launch and capture clocks arrive at about
+``a1_access``, and the clock tree stage of run 14 missed by 0.49 to 0.86 ns
+on a few endpoints. The launch and capture clocks arrive at about
 3.6 ns at both ends, so the data path of 12.7 ns after the launching edge
 was the cause. It ran from the one-hot pick through a 4:1 mux of the four
 parsers' 40-bit address and end, with four long-wire buffers on the way,
