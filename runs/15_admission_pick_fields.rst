@@ -80,3 +80,29 @@ repository.
 
 Not checked: the change on a placed or routed layout, the scan chains with
 the 80 new flops, and the ECO revision's netlist.
+
+Layout to global route
+----------------------
+
+The changed RTL was taken through the flow of run 14 to global routing in
+a build folder of its own (commit f3529ed, four threads), beside run 14's
+layout of the unchanged RTL. Setup repair after the tree still missed on a
+few endpoints, and repair on global routes then met setup on every endpoint.
+The figures below come from the stage reports, on global routes with the
+slow corner's wire spread.
+
+================================  ================  ================
+Figure at ss                      Run 14 (old RTL)  This run
+================================  ================  ================
+Setup after repair on the tree    -0.86 ns          -0.71 ns
+Setup after repair on routes      -0.43 ns          +0.007 ns
+Setup after antenna diodes        -0.59 ns          -0.07 ns
+Hold                              +0.04 ns          +0.04 ns
+Overflow                          0                 0
+Antenna nets                      7                 12
+Tree: latest sink, skew           4.09, 0.73 ns     4.24, 0.81 ns
+================================  ================  ================
+
+The diodes that the antenna repair puts on long nets after timing repair
+cost 0.07 ns on one path, which the repair round on the routed design is
+there to take back. The layout was not taken further in this run.

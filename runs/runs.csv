@@ -13,4 +13,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 11_scripted_clock_tree,87d2ce2,cts,-0.09,-0.16,0.04,,,,scripted trunks and leaves; insertion 3.62 ns and skew 0.69 ns at ss; 46 sinks over 150 ps slew at tt
 12_first_detailed_route,a08a34f,final,-0.70,-5.82,-0.16,0,15396,906078,router capped at four iterations; repair on routes stops at RSZ-0074; IR 0.44%; LVS 987 shorts; 188 antenna nets
 13_detailed_route_to_the_end,f14fb71,final,-0.70,-5.75,-0.16,0,0,906078,router uncapped: 0 violations after 13 iterations in one hour; routing DRC and LVS pass; 198 antenna nets; clock tree misses on routed parasitics
-15_admission_pick_fields,c5d7a8c,synth,,,,,,587760,76336 cells and 14019 flops; A and E copied with the pick; worst A1 path 7.80 to 6.09 ns at ss without wires
+15_admission_pick_fields,f3529ed,global_route,-0.07,-0.27,0.04,0,,587760,76336 cells and 14019 flops; address and end copied with the pick; worst A1 path 7.80 to 6.09 ns at ss without wires; setup met on routes before the antenna diodes
