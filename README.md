@@ -201,6 +201,5 @@ attempts made. In short:
   round extracts with the kit's rules and cut resistances, which give
   sign-off's figures exactly; the routed stage of run 14 still used the
   platform's.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at 4a9988f in
-  3,198 s, on a machine shared with two flow runs and at low priority; its
-  time on an idle machine was 611 s at bc1e6b3.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at c7f7f45,
+  with the admission change, in 645 s.
