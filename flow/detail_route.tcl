@@ -11,21 +11,21 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 set_dont_use {*probe* *lpflow*}
 
 # ------------------------------------------------------------------------------
-# Detailed route and antennas
+# Detailed route
 # ------------------------------------------------------------------------------
 
-route_with_antenna_repair 5_route_drc.rpt
+route_detailed 5_route_drc.rpt
 
 # ------------------------------------------------------------------------------
-# Reports and checkpoint
+# Checkpoint and reports
 # ------------------------------------------------------------------------------
 
+# Antennas are repaired in the next stage, after its own route of the
+# repaired nets.
 report_to 5_route_antennas.txt {
     check_antennas -verbose
 }
 write_stage $::env(OUTPUT)
 
-# Extraction drops the router's patches, so it follows the checkpoint.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file rootname $::env(OUTPUT)].spef
-report_routed_timing 5_route_timing.txt
+extract_corners [file rootname $::env(OUTPUT)]
+report_routed_timing 5_route_timing.txt routed

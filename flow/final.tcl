@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] load.tcl]
+source [file join $flow_dir route_common.tcl]
 load_stage $::env(INPUT)
 
 # ------------------------------------------------------------------------------
@@ -18,8 +19,6 @@ global_connect
 # Views
 # ------------------------------------------------------------------------------
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
 set stem [file rootname $::env(OUTPUT)]
 write_def $stem.def
 write_verilog $stem.v
@@ -29,13 +28,8 @@ write_stage $::env(OUTPUT)
 # Reports
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_to 6_final_timing.txt {
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -violators
-    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3
-    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3
+extract_corners $stem
+report_routed_timing 6_final_timing.txt final
+report_to 6_final_area.txt {
     report_design_area
 }

@@ -145,25 +145,37 @@ $(STAMP_DIR)/global_route.sha: $(BUILD_DIR)/4_cts.odb flow-stamp-force
 $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route.sha
 	$(call run_stage,flow/global_route.tcl,$(BUILD_DIR)/4_cts.odb,5_1_grt)
 
+RCX_RULES    := $(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
+ROUTE_SPEFS  := $(foreach corner,slow typical fast,$(BUILD_DIR)/5_route_$(corner).spef)
+REPAIR_SPEF  ?=
+REPAIR_SPEFS := $(if $(REPAIR_SPEF),$(foreach name,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(subst CORNER,$(name),$(REPAIR_SPEF))))
+
+# Extraction reads the PDK's rules, and the repair stage may read sign-off's
+# parasitics in place of the routed stage's (REPAIR_SPEF, with CORNER in place
+# of the corner name).
+$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_2_route_repair.odb $(BUILD_DIR)/6_final.odb: FLOW_ENV += PDK_ROOT=$(PDK_ROOT)
+$(BUILD_DIR)/5_2_route_repair.odb: FLOW_ENV += REPAIR_SPEF=$(REPAIR_SPEF)
+
 $(STAMP_DIR)/detail_route.sha: $(BUILD_DIR)/5_1_grt.odb flow-stamp-force
-	$(call write_stamp,flow/detail_route.tcl flow/route_common.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/5_1_grt.odb,$(NUM_THREADS))
+	$(call write_stamp,flow/detail_route.tcl flow/route_common.tcl $(FLOW_COMMON) $(SDC_FILES) $(RCX_RULES) $(BUILD_DIR)/5_1_grt.odb,$(NUM_THREADS))
 
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail_route.sha
 	$(call run_stage,flow/detail_route.tcl,$(BUILD_DIR)/5_1_grt.odb,5_route)
 
-$(STAMP_DIR)/route_repair.sha: $(BUILD_DIR)/5_route.odb flow-stamp-force
-	$(call write_stamp,flow/route_repair.tcl flow/route_common.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef,$(NUM_THREADS))
+$(ROUTE_SPEFS): $(BUILD_DIR)/5_route.odb
+	@test -f $@ || { echo "$@ is missing: the route stage writes it after its checkpoint"; exit 1; }
+
+$(STAMP_DIR)/route_repair.sha: $(BUILD_DIR)/5_route.odb $(ROUTE_SPEFS) flow-stamp-force
+	$(call write_stamp,flow/route_repair.tcl flow/route_common.tcl $(FLOW_COMMON) $(SDC_FILES) $(RCX_RULES) $(BUILD_DIR)/5_route.odb $(ROUTE_SPEFS) $(REPAIR_SPEFS),$(NUM_THREADS) $(REPAIR_SPEF))
 
 $(BUILD_DIR)/5_2_route_repair.odb: $(STAMP_DIR)/route_repair.sha
 	$(call run_stage,flow/route_repair.tcl,$(BUILD_DIR)/5_route.odb,5_2_route_repair)
 
-# The repair stage on the routed design stops in the resizer (RSZ-0074, run
-# 12), so the final views are made from the routed database until it runs.
-$(STAMP_DIR)/final.sha: $(BUILD_DIR)/5_route.odb flow-stamp-force
-	$(call write_stamp,flow/final.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/5_route.odb,$(NUM_THREADS))
+$(STAMP_DIR)/final.sha: $(BUILD_DIR)/5_2_route_repair.odb flow-stamp-force
+	$(call write_stamp,flow/final.tcl flow/route_common.tcl $(FLOW_COMMON) $(SDC_FILES) $(RCX_RULES) $(BUILD_DIR)/5_2_route_repair.odb,$(NUM_THREADS))
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sha
-	$(call run_stage,flow/final.tcl,$(BUILD_DIR)/5_route.odb,6_final)
+	$(call run_stage,flow/final.tcl,$(BUILD_DIR)/5_2_route_repair.odb,6_final)
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
 

@@ -1,36 +1,109 @@
 # ==============================================================================
-# route_common.tcl : detailed routing with antenna repair, and reports
+# route_common.tcl : routed extraction, antenna rounds and reports
 # ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
 
 # The first iterations keep the same costs, so the count falls late: at 20%
 # of each layer held back in global routing the router left 79,712
 # violations after its third iteration, 15,396 after its fourth and none
-# after its thirteenth (one hour at eight threads). The antenna rounds wait
-# until the detailed route has been judged clean.
+# after its thirteenth (one hour at eight threads).
 set route_iterations 64
-set antenna_rounds   0
 
-# Diodes are added on the detailed routes and the changed nets routed again,
-# since detailed routes differ from the global ones.
-proc route_with_antenna_repair {drc_report} {
-    set route_args [list -output_drc [file join $::env(REPORT_DIR) $drc_report] \
-        -droute_end_iter $::route_iterations -verbose 1]
-    detailed_route {*}$route_args
-    for {set round 1} {$round <= $::antenna_rounds} {incr round} {
-        set violations [check_antennas]
-        utl::report "antenna round $round: $violations nets"
-        if {$violations == 0} break
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+proc route_detailed {drc_report} {
+    detailed_route -output_drc [file join $::env(REPORT_DIR) $drc_report] \
+        -droute_end_iter $::route_iterations -verbose 1
+}
+
+# Each round puts diodes on the detailed routes of the nets that break the
+# rule and routes those nets again. A round that leaves as many nets as the
+# one before ends the repair, since every further round costs another pass
+# of the router over the whole block.
+proc repair_routed_antennas {rounds drc_report} {
+    set violations [check_antennas]
+    utl::report "antennas: $violations nets after the route"
+    for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 1 -ratio_margin 10
         check_placement -verbose
-        detailed_route {*}$route_args
+        route_detailed $drc_report
+        set remaining [check_antennas]
+        utl::report "antennas: round $round left $remaining of $violations nets"
+        if {$remaining >= $violations} {
+            set violations $remaining
+            break
+        }
+        set violations $remaining
+    }
+    return $violations
+}
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# Sign-off extracts each corner with the PDK's OpenRCX rules and these cut
+# resistances in ohms. The platform's own rules and via values (0.38 on via3,
+# 0.006 on via4) read setup 0.44 ns better at ss on the routed layout of
+# run 13.
+set rcx_rules_dir  $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_rules   {slow max typical nom fast min}
+set signoff_corner {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# The extractor keeps the cut resistances of its first call in a session, so
+# they are set ahead of it. Extraction rewrites the wires that it reads and
+# loses the router's patches, so it is called only once the database has been
+# written, and the session writes nothing after it.
+proc extract_corners {stem} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $::cut_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    dict for {corner rules} $::corner_rules {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::rcx_rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef ${stem}_$corner.spef
+        read_spef -corner $corner ${stem}_$corner.spef
     }
 }
 
-proc report_routed_timing {name} {
+# A pattern whose word CORNER stands for the sign-off corner name reads
+# sign-off's own parasitics, and a stem reads the flow's.
+proc read_corner_spefs {stem {pattern ""}} {
+    dict for {corner name} $::signoff_corner {
+        if {$pattern ne ""} {
+            set path [string map [list CORNER $name] $pattern]
+        } else {
+            set path ${stem}_$corner.spef
+        }
+        if {![file exists $path]} { error "no parasitics for the $corner corner: $path" }
+        read_spef -corner $corner $path
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+proc count_violators {check corner} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -scenes $corner
+    return [regexp -all -line {VIOLATED} [sta::redirect_string_end]]
+}
+
+# One line a corner for the log, and the full checks in the report.
+proc report_routed_timing {name label} {
+    dict for {corner rules} $::corner_rules {
+        utl::report [format "%s %-7s setup %7.3f ns  hold %7.3f ns  slew %3d  cap %3d" $label $corner \
+            [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min] \
+            [count_violators -max_slew $corner] [count_violators -max_capacitance $corner]]
+    }
     report_to $name {
-        report_worst_slack -max
-        report_worst_slack -min
         report_tns
         report_check_types -max_slew -max_capacitance -max_fanout -violators
+        report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3
+        report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3
     }
 }
