@@ -62,9 +62,11 @@ Router violations               0                   0
 
 The round took 178 minutes. It mended hold at every corner and every
 antenna, but the incremental route of 8,455 nets made setup 0.17 ns worse
-and left more pins over the slew limit, so it did not enter the make chain,
-and run 14's final views still come from the routed database. A second version, which changes only the cells that repair needs
-(119 new, 83 resized, wires of 1,004 nets removed), was started after it
-and has no figures yet.
+and left more pins over the slew limit. A second version, which changes only
+the cells that repair needs (119 new, 83 resized, wires of 1,004 nets
+removed; its antenna rounds left 22, 2 and 1 of 203 nets), was started
+after it and had not ended when its scripts were committed (commit
+2668467), which put the round into the make chain ahead of the final
+stage. Run 14's final views still came from the routed database.
 
 Not run: sign-off on the repaired database (no GDS was streamed from it).

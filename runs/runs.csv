@@ -16,4 +16,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 14_spine_and_balanced_tree,4a9988f,final,-0.90,-1.88,0.02,0,0,928785,spine and three-level tree balanced on global routes; tree stage 4.09 ns and signoff 4.30 ns insertion at ss; skew 1.17 ns ss and 0.54 tt; hold met everywhere; 209 antenna nets; 600 clock pins over 150 ps at tt
 15_admission_pick_fields,f3529ed,global_route,-0.07,-0.27,0.04,0,,587760,76336 cells and 14019 flops; address and end copied with the pick; worst A1 path 7.80 to 6.09 ns at ss without wires; setup met on routes before the antenna diodes
 16_eco_layout_on_run13,7b4c3b2,final,-0.69,,-0.16,,0,,ECO layout patch on run 13's base: 61 cells added and none moved; clock nets unchanged; equiv frozen placement routing pass; 13 more slew pins
-17_repair_round_on_run13,rrep,route_repair,-0.87,,0.03,,0,,repair round on run 13's routed layout with signoff's extraction: hold met at every corner and antennas 198 to 0; setup 0.17 ns worse and 129 slew pins after rerouting 8455 nets; 178 min
+17_repair_round_on_run13,2668467,route_repair,-0.87,,0.03,,0,,repair round on run 13's routed layout with signoff's extraction: hold met at every corner and antennas 198 to 0; setup 0.17 ns worse and 129 slew pins after rerouting 8455 nets; 178 min

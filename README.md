@@ -181,10 +181,13 @@ attempts made. In short:
 - The repair round on the routed design (routed extraction that equals
   sign-off's, repair of slew, setup and hold at every corner, incremental
   routes and antenna rounds) ran on run 13's layout in three hours and
-  fixed hold and antennas there, but left setup 0.17 ns worse and more
-  pins over the slew limit, so it is not yet in the make chain (run 17).
-  Run 14's antenna nets, slew pins and the two SRAM read pins with diodes
-  therefore stand.
+  mended hold and antennas there, but left setup 0.17 ns worse and more
+  pins over the slew limit after rerouting 8,455 nets (run 17). Its second
+  version, which reroutes only the nets of the cells that repair changes,
+  now stands in the make chain (the final views come from its output); its
+  run on run 13's layout had not ended, so it has no figures yet. Run 14's
+  final views came from the routed database without it, so its antenna
+  nets and slew pins stand.
 - The antenna repair at global route puts diodes on the SRAM read data
   nets when it is let at them, which loads `dout1[19]` of
   `u_read_ahead_sram_1` with 133 fF and a fanout of 12, and the scan input
