@@ -53,7 +53,6 @@ global_route -end_incremental
 # Detailed placement
 # ------------------------------------------------------------------------------
 
-detailed_placement
 optimize_mirroring
 check_placement -verbose
 
