@@ -204,5 +204,5 @@ attempts made. In short:
   round extracts with the kit's rules and cut resistances, which give
   sign-off's figures exactly; the routed stage of run 14 still used the
   platform's.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at c7f7f45,
-  with the admission change, in 645 s.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at 27ca1cf,
+  with the admission change and the repair round in the chain, in 715 s.
