@@ -23,9 +23,18 @@ sign-off's to the picosecond:
    before typical setup   3.318 ns  hold  -0.162 ns  slew  29  cap   1
    before fast    setup   4.096 ns  hold  -0.088 ns  slew   1  cap   1
 
-The platform's rules read setup 0.44 ns better at ss on the same layout.
-The larger gap of run 13's final report (+2.51 ns) was not traced further
-in this run.
+The platform's rules read setup 0.44 ns better at ss on the same layout
+(-0.261 ns once their SPEF is read back). The larger gap of run 13's final
+report (+2.51 ns) came from timing with no wire parasitics: the stage
+extracted but never read the SPEF back (``Found 88244 unannotated
+drivers``). The extractor keeps the cut resistances of its first call in a
+session, so they are set before it.
+
+RSZ-0074 came from the routed database itself: ``global_route`` there
+routes no net (``GRT-0014 Routed nets: 0``) and rebuilds its trees from the
+stored guides, some of which miss pins. The round therefore estimates from
+placement, reads each corner's SPEF over it, and skips buffer removal, so
+unchanged nets keep their extracted parasitics.
 
 Round
 -----
@@ -65,8 +74,10 @@ antenna, but the incremental route of 8,455 nets made setup 0.17 ns worse
 and left more pins over the slew limit. A second version, which changes only
 the cells that repair needs (119 new, 83 resized, wires of 1,004 nets
 removed; its antenna rounds left 22, 2 and 1 of 203 nets), was started
-after it and had not ended when its scripts were committed (commit
-2668467), which put the round into the make chain ahead of the final
-stage. Run 14's final views still came from the routed database.
+after it. On estimates it reached -0.001 ns of setup and +0.098, +0.033
+and +0.030 ns of hold at ss, tt and ff, not extracted, and it was stopped
+after 85 minutes in its fourth antenna round. Its scripts are in commit
+2668467, which put the round into the make chain ahead of the final stage,
+and that chain has not been run by make. Run 14's final views still came from the routed database.
 
 Not run: sign-off on the repaired database (no GDS was streamed from it).
