@@ -11,6 +11,15 @@
 # the checker names, and beside the macro's edge for an SRAM pin, with every
 # other cell locked while they are legalized. The checker's report names a
 # pin under its net and marks each layer over the ratio (VIOLATED).
+#
+# An SRAM data, address or control pin carries 0.06 um2 of gate area, and
+# run 18 left three nets into such pins (din0 of u_staging_sram_2) at a met4
+# ratio of 12,427 to 13,648 against 4,895 with five diodes each. Such a pin
+# gets a buffer beside the macro's edge instead of a diode: the long route
+# then ends at the buffer's input (0.7425 um2 on buf_8), which later rounds
+# may give diodes like any other gate pin, and the buffer drives the pin over
+# a short stub. Clock pins are left to diodes.
+set antenna_buffer sky130_fd_sc_hd__buf_8
 
 # Nets over the ratio and their pins, from the checker's verbose report
 proc antenna_violations {} {
@@ -58,6 +67,27 @@ proc diode_point {iterm} {
     return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
 
+# A buffer beside an SRAM input pin, which then drives the pin alone. Its new
+# net has no wire and is routed with the round's nets.
+proc buffer_macro_pin {iterm round} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    set name antenna_buf_r${round}_$::antenna_buffer_count
+    incr ::antenna_buffer_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::antenna_buffer] $name]
+    set stub [odb::dbNet_create $block ${name}_net]
+    $stub setSigType SIGNAL
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub
+    $iterm connect $stub
+    $buffer setLocation {*}[diode_point $iterm]
+    $buffer setPlacementStatus PLACED
+    utl::report "antennas: $name drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$net getName]"
+    return $buffer
+}
+set antenna_buffer_count 0
+
 proc repair_routed_antennas {rounds drc_report} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
@@ -68,6 +98,7 @@ proc repair_routed_antennas {rounds drc_report} {
         global_route -start_incremental
         set added {}
         set nets {}
+        set buffered 0
         dict for {name pins} $violations {
             set net [$block findNet $name]
             if {$net eq "NULL"} { error "antennas: no net $name" }
@@ -78,6 +109,12 @@ proc repair_routed_antennas {rounds drc_report} {
                 set inst [$block findInst [string range $pin 0 $cut-1]]
                 if {$inst eq "NULL"} { error "antennas: no instance for $pin" }
                 set iterm [$inst findITerm [string range $pin $cut+1 end]]
+                if {$iterm eq "NULL"} { error "antennas: no pin $pin" }
+                if {[[$inst getMaster] isBlock] && [$iterm isInputSignal] && [$net getSigType] ne "CLOCK"} {
+                    lappend added [buffer_macro_pin $iterm $round]
+                    incr buffered
+                    continue
+                }
                 set diode [odb::dbInst_create $block $master antenna_r${round}_[llength $added]]
                 [$diode findITerm DIODE] connect $net
                 $diode setLocation {*}[diode_point $iterm]
@@ -96,14 +133,16 @@ proc repair_routed_antennas {rounds drc_report} {
         foreach inst $locked { $inst setPlacementStatus PLACED }
         check_placement -verbose
         global_connect
-        foreach net $nets {
+        # The clock trunks are routed again whole, since an incremental
+        # route can leave one open (clk_south_head_net in run 18).
+        foreach net [concat $nets [trunk_nets]] {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         global_route -end_incremental
         route_detailed $drc_report
         set violations [antenna_violations]
         set remaining [dict size $violations]
-        utl::report "antennas: round $round added [llength $added] diodes, left $remaining of $count nets"
+        utl::report "antennas: round $round added [expr {[llength $added] - $buffered}] diodes and $buffered SRAM pin buffers, left $remaining of $count nets"
         if {$remaining >= $count} {
             set count $remaining
             break

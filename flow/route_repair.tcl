@@ -6,6 +6,8 @@ set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow_dir route_common.tcl]
 source [file join $flow_dir route_antennas.tcl]
+source [file join $flow_dir clock_settings.tcl]
+source [file join $flow_dir clock_trim.tcl]
 load_stage $::env(INPUT)
 set started [clock seconds]
 
@@ -84,6 +86,9 @@ proc instance_states {} {
 
 remove_fillers
 set before [instance_states]
+
+# Clock branches
+trim_clock_delays $trim_high $trim_low
 
 # Delay cells serve hold repair only.
 set delay_cells {*dlygate4sd* *clkdlybuf4s*}
@@ -165,6 +170,7 @@ dict for {name state} $after {
 }
 utl::report "route_repair: instances [join [lmap {kind count} $counts { format "%s %d" $kind $count }] {, }]"
 foreach net [access_nets] { dict set changed_nets [$net getName] 1 }
+foreach net [trunk_nets] { dict set changed_nets [$net getName] 1 }
 
 set destroyed 0
 foreach name [dict keys $changed_nets] {
