@@ -160,7 +160,7 @@ REPAIR_SPEFS := $(if $(REPAIR_SPEF),$(foreach name,ss_100C_1v60 tt_025C_1v80 ff_
 # Extraction reads the PDK's rules, and the repair stage may read sign-off's
 # parasitics in place of the routed stage's (REPAIR_SPEF, with CORNER in place
 # of the corner name).
-$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_2_route_repair.odb $(BUILD_DIR)/6_final.odb: FLOW_ENV += PDK_ROOT=$(PDK_ROOT)
+$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_2_route_repair.odb $(BUILD_DIR)/5_3_route_hold.odb $(BUILD_DIR)/6_final.odb: FLOW_ENV += PDK_ROOT=$(PDK_ROOT)
 $(BUILD_DIR)/5_2_route_repair.odb: FLOW_ENV += REPAIR_SPEF=$(REPAIR_SPEF)
 
 $(STAMP_DIR)/detail_route.sha: $(BUILD_DIR)/5_1_grt.odb flow-stamp-force
@@ -178,11 +178,22 @@ $(STAMP_DIR)/route_repair.sha: $(BUILD_DIR)/5_route.odb $(ROUTE_SPEFS) flow-stam
 $(BUILD_DIR)/5_2_route_repair.odb: $(STAMP_DIR)/route_repair.sha
 	$(call run_stage_again,flow/route_repair.tcl,$(BUILD_DIR)/5_route.odb,5_2_route_repair)
 
-$(STAMP_DIR)/final.sha: $(BUILD_DIR)/5_2_route_repair.odb flow-stamp-force
-	$(call write_stamp,flow/final.tcl flow/route_common.tcl flow/run_again.sh $(FLOW_COMMON) $(SDC_FILES) $(RCX_RULES) $(BUILD_DIR)/5_2_route_repair.odb,$(NUM_THREADS))
+REPAIR_OUT_SPEFS := $(foreach corner,slow typical fast,$(BUILD_DIR)/5_2_route_repair_$(corner).spef)
+
+$(REPAIR_OUT_SPEFS): $(BUILD_DIR)/5_2_route_repair.odb
+	@test -f $@ || { echo "$@ is missing: the repair round writes it after its checkpoint"; exit 1; }
+
+$(STAMP_DIR)/route_hold.sha: $(BUILD_DIR)/5_2_route_repair.odb $(REPAIR_OUT_SPEFS) flow-stamp-force
+	$(call write_stamp,flow/route_hold.tcl flow/route_common.tcl flow/route_antennas.tcl flow/run_again.sh $(FLOW_COMMON) $(SDC_FILES) $(RCX_RULES) $(BUILD_DIR)/5_2_route_repair.odb $(REPAIR_OUT_SPEFS),$(NUM_THREADS))
+
+$(BUILD_DIR)/5_3_route_hold.odb: $(STAMP_DIR)/route_hold.sha
+	$(call run_stage_again,flow/route_hold.tcl,$(BUILD_DIR)/5_2_route_repair.odb,5_3_route_hold)
+
+$(STAMP_DIR)/final.sha: $(BUILD_DIR)/5_3_route_hold.odb flow-stamp-force
+	$(call write_stamp,flow/final.tcl flow/route_common.tcl flow/run_again.sh $(FLOW_COMMON) $(SDC_FILES) $(RCX_RULES) $(BUILD_DIR)/5_3_route_hold.odb,$(NUM_THREADS))
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sha
-	$(call run_stage_again,flow/final.tcl,$(BUILD_DIR)/5_2_route_repair.odb,6_final)
+	$(call run_stage_again,flow/final.tcl,$(BUILD_DIR)/5_3_route_hold.odb,6_final)
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
 
@@ -201,7 +212,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/stream.py
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan global_place place cts global_route route route_repair final gds feed-points ci-flow ci-checks check-clock scan-sim
+.PHONY: synth floorplan global_place place cts global_route route route_repair route_hold final gds feed-points ci-flow ci-checks check-clock scan-sim
 
 synth:        $(BUILD_DIR)/1_synth.v
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
@@ -211,6 +222,7 @@ cts:          $(BUILD_DIR)/4_cts.odb
 global_route: $(BUILD_DIR)/5_1_grt.odb
 route:        $(BUILD_DIR)/5_route.odb
 route_repair: $(BUILD_DIR)/5_2_route_repair.odb
+route_hold:   $(BUILD_DIR)/5_3_route_hold.odb
 final:        $(BUILD_DIR)/6_final.odb
 gds:          $(BUILD_DIR)/6_final.gds
 

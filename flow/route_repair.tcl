@@ -27,12 +27,15 @@ set block [ord::get_db_block]
 # buffer removal stops on them too (GRT-0703). Placement estimates are
 # therefore made first and then replaced by the extracted parasitics, so that
 # repair estimates only the nets that it changes, by Steiner tree.
-estimate_parasitics -placement
-if {[info exists ::env(REPAIR_SPEF)] && $::env(REPAIR_SPEF) ne ""} {
-    read_corner_spefs "" $::env(REPAIR_SPEF)
-} else {
-    read_corner_spefs [file rootname $::env(INPUT)]
+proc routed_parasitics {} {
+    estimate_parasitics -placement
+    if {[info exists ::env(REPAIR_SPEF)] && $::env(REPAIR_SPEF) ne ""} {
+        read_corner_spefs "" $::env(REPAIR_SPEF)
+    } else {
+        read_corner_spefs [file rootname $::env(INPUT)]
+    }
 }
+routed_parasitics
 report_routed_timing 5_2_before_repair.txt before
 utl::report "route_repair: [check_antennas] nets over the antenna ratio before repair"
 
@@ -87,8 +90,10 @@ proc instance_states {} {
 remove_fillers
 set before [instance_states]
 
-# Clock branches
+# Clock branches. The parasitics are set up again after the edits, since
+# repair stopped on them otherwise (EST-0104, inconsistent parasitics state).
 trim_clock_delays $trim_high $trim_low
+routed_parasitics
 
 # Delay cells serve hold repair only.
 set delay_cells {*dlygate4sd* *clkdlybuf4s*}

@@ -1,0 +1,150 @@
+# ==============================================================================
+# route_hold.tcl : hold and antenna round on the repaired routes
+# ==============================================================================
+
+set ::clock_tree_built 1
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+source [file join $flow_dir route_common.tcl]
+source [file join $flow_dir route_antennas.tcl]
+load_stage $::env(INPUT)
+set started [clock seconds]
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+read_corner_spefs [file rootname $::env(INPUT)]
+report_routed_timing 5_3_before_hold.txt before
+
+# ------------------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------------------
+
+# The repair round repairs hold on estimates for the clock nets that its
+# trim rewires, and on run 20's routes that left -0.132 ns at ss and
+# -0.051 ns at ff. This round repairs hold again on the extracted routes,
+# with the same cells held as in the repair round.
+foreach sram [sram_instances] {
+    foreach iterm [$sram getITerms] {
+        if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+set held_masters {*probe* *lpflow* *dlymetal*}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"} { lappend held_masters [$master getName] }
+    }
+}
+set_dont_use $held_masters
+
+proc instance_nets {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+        }
+        dict set found [$inst getName] [list [[$inst getMaster] getName] $nets]
+    }
+    return $found
+}
+set before [instance_nets]
+
+unset_case_analysis [get_ports {scan_in[*]}]
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_buffer_removal
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+check_placement -verbose
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set changed {}
+dict for {name state} [instance_nets] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach net [lindex $state 1] { dict set changed $net 1 }
+    if {[dict exists $before $name]} {
+        foreach net [lindex [dict get $before $name] 1] { dict set changed $net 1 }
+    }
+}
+foreach name [concat [dict keys $changed] [lmap net [trunk_nets] { $net getName }]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+utl::report "route_hold: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets routed again"
+global_route -end_incremental
+global_connect
+route_detailed 5_3_route_drc.rpt
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# In run 20 the diode rounds left three flop data pins (a1_end) at met3
+# ratios of up to 2.2 times the limit after four diodes each, so each pin
+# still over the ratio gets a buffer beside it, as an SRAM pin does in the
+# repair round.
+for {set round 1} {$round <= 2} {incr round} {
+    set violations [antenna_violations]
+    utl::report "route_hold: round $round, [dict size $violations] nets over the antenna ratio"
+    if {![dict size $violations]} break
+    global_route -start_incremental
+    set added {}
+    set nets [trunk_nets]
+    dict for {name pins} $violations {
+        set net [$block findNet $name]
+        if {[$net getSigType] eq "CLOCK"} { error "route_hold: clock net $name over the antenna ratio" }
+        lappend nets $net
+        foreach pin $pins {
+            set cut [string last / $pin]
+            set iterm [[$block findInst [string range $pin 0 $cut-1]] findITerm [string range $pin $cut+1 end]]
+            set buffer [buffer_macro_pin $iterm hold$round]
+            lappend added $buffer
+            lappend nets [[$buffer findITerm X] getNet]
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_connect
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    route_detailed 5_3_route_drc.rpt
+}
+report_to 5_3_antennas.txt {
+    check_antennas -verbose
+}
+
+# ------------------------------------------------------------------------------
+# Checkpoint and reports
+# ------------------------------------------------------------------------------
+
+write_stage $::env(OUTPUT)
+extract_corners [file rootname $::env(OUTPUT)]
+report_routed_timing 5_3_route_hold.txt after
+utl::report "route_hold: [check_antennas] nets over the antenna ratio, [expr {([clock seconds] - $started) / 60}] min"
