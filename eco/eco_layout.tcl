@@ -156,12 +156,15 @@ proc driver_of {net} {
 
 # A cell sits at the weighted mean of its taps on the base (three times) and
 # of the new cells it shares a net with. The outputs of the new flops settle
-# early in the cycle, so their loads are placed by their other nets.
+# early in the cycle, so their loads are placed by their other nets, and the
+# flops by their data cone and template.
 proc neighbours {inst} {
+    set flop [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]
     set others {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![string match eco_reserve_* [$net getName]]} continue
+        if {$flop && [$iterm isOutputSignal]} continue
         set driver [driver_of $net]
         if {$driver ne "NULL" && $driver ne $inst && [string match sky130_fd_sc_hd__sdf* [[$driver getMaster] getName]]} continue
         foreach other [$net getITerms] {
@@ -177,12 +180,21 @@ proc taps_of {inst} {
     return [expr {[dict exists $::taps [$inst getName]] ? [dict get $::taps [$inst getName]] : {}}]
 }
 
+# Base loads that a new cell drives weigh as taps do.
 proc tap_places {inst} {
     set places {}
     foreach tap [taps_of $inst] {
         lassign $tap iterm movable base
         set place [expr {$movable ? [[driver_of [$iterm getNet]] getLocation] : [$base getLocation]}]
         lappend places $place $place $place
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm || [dict exists $::positions [[$load getInst] getName]]} continue
+            set place [[$load getInst] getLocation]
+            lappend places $place $place $place
+        }
     }
     return $places
 }
@@ -279,47 +291,6 @@ proc legalize {} {
 }
 legalize
 
-# Slew and load of the new nets are repaired with every base cell and net
-# held, so that buffers and sizes change on the new logic only.
-set held {}
-foreach inst [$block getInsts] {
-    if {![$inst isDoNotTouch] && [lsearch -exact $new_insts $inst] < 0} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
-}
-foreach net [$block getNets] {
-    if {![$net isDoNotTouch] && ![string match eco_reserve_* [$net getName]]} {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
-set names {}
-foreach inst [$block getInsts] { dict set names [$inst getName] 1 }
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10
-foreach inst [$block getInsts] {
-    if {![dict exists $names [$inst getName]]} {
-        lappend new_insts $inst
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} { lappend touched [$iterm getNet] }
-        }
-        dict set positions [$inst getName] [$inst getLocation]
-    }
-}
-foreach object $held { $object setDoNotTouch 0 }
-global_connect
-
-legalize
-foreach inst $new_insts {
-    lassign [dict get $positions [$inst getName]] x y
-    lassign [$inst getLocation] placed_x placed_y
-    utl::report [format "eco_layout: %-52s %-28s at %8.2f %8.2f, %6.1f um from its mean" [$inst getName] \
-        [[$inst getMaster] getName] [expr {$placed_x / 1000.0}] [expr {$placed_y / 1000.0}] \
-        [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / 1000.0}]]
-}
-check_placement -verbose
-
 # ------------------------------------------------------------------------------
 # Clock leaves
 # ------------------------------------------------------------------------------
@@ -411,6 +382,7 @@ foreach pair $new_flops {
     set previous [find_inst [lindex $order $position]]
     set next [find_inst [lindex $order $position+1]]
     [$flop findITerm SCD] connect [pin_net $previous Q]
+    dict lappend taps [$flop getName] [list [$flop findITerm SCD] 0 $previous]
     set data [$next findITerm SCD]
     $data disconnect
     $data connect [pin_net $flop Q]
@@ -433,6 +405,151 @@ dict for {index order} $chains {
     foreach name $order { puts $report [format "%6d %s" $position $name]; incr position }
 }
 close $report
+
+# ------------------------------------------------------------------------------
+# Tap buffers
+# ------------------------------------------------------------------------------
+
+# Repair holds every base net, so a new load far from the driver of the base
+# net that it taps would hang an unbuffered branch on that net. Such loads
+# move to a new buffer beside the driver, on a net of the ECO's own. The
+# buffer is a buf_6 for its input's gate area: the base net is routed again
+# whole, and a buf_2 there kept a met3 ratio of 7,113 against 4,373 after
+# two diode rounds.
+set tap_master [$db findMaster sky130_fd_sc_hd__buf_6]
+set tap_reach  [expr {60 * [$block getDbUnitsPerMicron]}]
+set far_loads  {}
+dict for {name list} $taps {
+    foreach tap $list {
+        set iterm [lindex $tap 0]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        set driver [driver_of $net]
+        lassign [$driver getLocation] driver_x driver_y
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $tap_reach} { dict lappend far_loads [$net getName] $iterm }
+    }
+}
+
+set tap_count 0
+dict for {name loads} $far_loads {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    set buffer [odb::dbInst_create $block $tap_master eco_tap$tap_count]
+    set output [new_net tap$tap_count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    lappend touched $net $output
+    dict set positions [$buffer getName] [$driver getLocation]
+    utl::report "eco_layout: [llength $loads] new loads of $name moved to [$buffer getName] beside [$driver getName]"
+    incr tap_count
+}
+global_connect
+legalize
+
+# ------------------------------------------------------------------------------
+# Repair of the new logic
+# ------------------------------------------------------------------------------
+
+# Slew, load and setup are repaired with every base cell and net held, so
+# that buffers and sizes change on the new logic only. The registers are
+# kept from sizing by their masters instead.
+set register_masters {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master findMTerm CLK] ne "NULL"} { lappend register_masters [$master getName] }
+    }
+}
+set_dont_use $register_masters
+
+set held {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![string match eco_reserve_* [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+
+# A held load stops buffering of its net (RSZ-3006), so the base cells that
+# load a new net stay free while slew is repaired, with their own nets
+# held, and are held for the setup round, which only sizes.
+set base_loads {}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[lsearch -exact $new_insts [$load getInst]] < 0} { lappend base_loads [$load getInst] }
+        }
+    }
+}
+set base_loads [lsort -unique $base_loads]
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && [lsearch -exact $new_insts $inst] < 0 && [lsearch -exact $base_loads $inst] < 0} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+proc take_new_cells {} {
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::masters [$inst getName]]} continue
+        dict set ::masters [$inst getName] [[$inst getMaster] getName]
+        lappend ::new_insts $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { lappend ::touched [$iterm getNet] }
+        }
+        dict set ::positions [$inst getName] [$inst getLocation]
+    }
+}
+
+# The resizer's wire model reads the slew of long nets low, and a buffer
+# that it leaves over a macro is moved off by the legalizer, so each new net
+# is cut at 300 um, with wide margins, and repaired again once legalized.
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 300
+    take_new_cells
+    legalize
+}
+
+foreach inst $base_loads {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+# Placement estimates put the base part of the new register's path 0.4 ns
+# earlier than sign-off's extraction, so setup is repaired to 0.8 ns.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.8 -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_passes 20
+take_new_cells
+legalize
+
+foreach inst $base_loads {
+    if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} { error "eco_layout: repair resized base cell [$inst getName]" }
+}
+foreach object $held { $object setDoNotTouch 0 }
+unset_dont_use $register_masters
+global_connect
+
+foreach inst $new_insts {
+    lassign [dict get $positions [$inst getName]] x y
+    lassign [$inst getLocation] placed_x placed_y
+    utl::report [format "eco_layout: %-52s %-28s at %8.2f %8.2f, %6.1f um from its mean" [$inst getName] \
+        [[$inst getMaster] getName] [expr {$placed_x / 1000.0}] [expr {$placed_y / 1000.0}] \
+        [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / 1000.0}]]
+}
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Routing
