@@ -13,6 +13,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -99,8 +100,9 @@ route_detailed 5_3_route_drc.rpt
 # In run 20 the diode rounds left three flop data pins (a1_end) at met3
 # ratios of up to 2.2 times the limit after four diodes each, so each pin
 # still over the ratio gets a buffer beside it, as an SRAM pin does in the
-# repair round.
-for {set round 1} {$round <= 2} {incr round} {
+# repair round. A clock pin gets a diode.
+set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
+for {set round 1} {$round <= 3} {incr round} {
     set violations [antenna_violations]
     utl::report "route_hold: round $round, [dict size $violations] nets over the antenna ratio"
     if {![dict size $violations]} break
@@ -109,11 +111,18 @@ for {set round 1} {$round <= 2} {incr round} {
     set nets [trunk_nets]
     dict for {name pins} $violations {
         set net [$block findNet $name]
-        if {[$net getSigType] eq "CLOCK"} { error "route_hold: clock net $name over the antenna ratio" }
         lappend nets $net
         foreach pin $pins {
             set cut [string last / $pin]
             set iterm [[$block findInst [string range $pin 0 $cut-1]] findITerm [string range $pin $cut+1 end]]
+            if {[$net getSigType] eq "CLOCK"} {
+                set diode [odb::dbInst_create $block $diode_master antenna_hold${round}_[llength $added]]
+                [$diode findITerm DIODE] connect $net
+                $diode setLocation {*}[diode_point $iterm]
+                $diode setPlacementStatus PLACED
+                lappend added $diode
+                continue
+            }
             set buffer [buffer_macro_pin $iterm hold$round]
             lappend added $buffer
             lappend nets [[$buffer findITerm X] getNet]
