@@ -20,3 +20,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 18_leaf_span_and_repair_round,13d705a,final,0.265,0.00,0.022,0,1,952179,run 15 RTL with leaves of at most 200 um and scan hop buffers; repair round with scripted diodes; setup and hold met in sign-off; clock-pin slew and electrical met; one open clock trunk from the repair round; 3 antenna nets
 19_eco_on_run18,426f346,eco,-0.282,,0.015,,0,,ECO layout on run 18 first base: 49 cells added and none moved; frozen equiv routing drc lvs pass; setup -0.28 ns on the new register and 21 slew pins on ECO nets
 18b_trunks_routed_in_final,426f346,final,0.265,0.00,0.019,0,0,952179,same repaired layout with the clock trunks routed again in the final stage; 29 sign-off checks pass; antenna (3 SRAM input nets) open; clock check fails at ss only (4.05 ns and 0.83 ns)
+20_clock_trim_and_pin_buffers,f4bf526,final,0.026,0.00,0.050,0,0,952425,run 18 global routes routed again; repair round with 474 balance delays trimmed and 17 SRAM pin buffers; hold round with 126 hold buffers and 5 antenna pin buffers; SIGNOFF PASS (31 checks); clock check fails at ss (3.945 ns and 0.713 ns)
+21_eco_on_run20,c441650,eco,-0.137,,0.049,,,,ECO layout on run 20 final: 71 cells added and none moved; electrical antenna frozen equiv pass; setup -0.137 ns on the new register

@@ -10,57 +10,55 @@ level in sky130 (sky130_fd_sc_hd) at 75 MHz with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD Tcl flow under make.
 
-![Routed design](runs/img/18_routed.png)
+![Routed design](runs/img/20_routed.png)
 
-The picture shows the routed design of run 18: the staging SRAM row in the
+The picture shows the routed design of run 20: the staging SRAM row in the
 north, the read-ahead row in the south, and the logic in the central region
 between them, with the SpaceFibre pins on the west edge and the AXI4 pins on
 the east edge. The grey lines are the met5 supply straps.
 
-**Neither revision is signed off.** The base revision of run 18 (the RTL of
-run 15, flow at commit 426f346) was routed, repaired on its routed
-parasitics, streamed to GDS and taken through the whole sign-off run, which
-passes 29 checks, among them setup and hold at every corner and mode
-(+0.265 ns setup at ss), clocks, electrical, routing, DRC and LVS. It ends
-in SIGNOFF FAIL: three antenna nets into SRAM input pins stand open, and
-the record check missed one figure, which runs/signoff.csv now holds. The
-project's clock check passes at tt and ff and misses its insertion delay
-(4.05 ns against 3.8) and skew (0.83 ns against 0.7) limits at ss; the scan
-shift simulation, the four-state check and the floorplan check pass. The
-functional change (ECO) revision was laid on run 18's first final database
-(run 19): 49 cells added and none moved, with frozen layout, equivalence,
-routing, DRC and LVS passing, and setup (-0.28 ns on its new register),
-slew on its own nets and the base's antenna nets open. The hand-off views
-of run 18 build with `make views`. Every open item stands in
+**The base revision passes sign-off; the ECO revision does not.** The
+base revision of run 20 (the RTL of run 15, flow at commit f4bf526) was
+routed, repaired on its routed parasitics with the clock trim, given a hold
+round, streamed to GDS and taken through the whole sign-off run, which
+ends in `SIGNOFF PASS rmap_target: 31 passed` (setup +0.026 ns at ss, hold
++0.050 ns at worst, no antenna net, DRC and LVS clean). That run was
+`signoff run` on the run's GDS, not yet one `make signoff` on a clean
+checkout. Of the project's own checks on the same layout, the scan shift
+simulation, the four-state check and the floorplan check pass, and the
+clock check passes at tt and ff and misses its insertion delay (3.945 ns
+against 3.8) and skew (0.713 ns against 0.7) limits at ss, so the base
+revision's closure stays open. The functional change (ECO) revision was laid
+on run 20's final database (run 21): 71 cells added and none moved, with frozen layout, equivalence, antenna and electrical passing, and setup missed by 0.137 ns on its new register, so it is not signed off. The hand-off views were
+last built from run 18's final database. Every open item stands in
 signoff/pending with its figure, cause and attempts.
 
 ## Targets and results
 
 Each figure names the run (runs/) and the commit that made it. Figures of
-run 18 come from the second whole sign-off run on its GDS (flow at
-426f346), with parasitics extracted by sign-off, unless the row says
-otherwise.
+run 20 come from the whole sign-off run on its GDS (flow at f4bf526), with
+parasitics extracted by sign-off, unless the row says otherwise.
 
 ### Base revision
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock setup at ss_100C_1v60, func | WNS >= 0 at 13.333 ns | +0.265 ns at `u_window.gen_entry[9].u_payload_gate.u_gate/GATE`; tt +3.42 ns, ff +4.26 ns; shift met at every corner | 18, 426f346 |
-| Hold, func and shift | WNS >= 0 | +0.019 ns at worst (ff); +0.157 ns at ss and +0.050 ns at tt in the first run | 18, 426f346 |
-| Clock insertion delay at ss | <= 3.8 ns | 4.05 ns to the latest sink on sign-off's parasitics (4.31 ns at the tree stage on global routes; run 14: 4.30 ns) | 18, 426f346 |
-| Clock skew at ss, tt, ff | <= 0.7 ns | 0.83 ns at ss, 0.39 ns at tt, 0.23 ns at ff on sign-off's parasitics (run 14: 1.17, 0.54, 0.32 ns) | 18, 426f346 |
-| Clock-pin slew at tt | <= 150 ps | 125 ps at worst (`range_base[243]`), met (run 14: 451 ps, 600 pins over) | 18, 426f346 |
+| Core clock setup at ss_100C_1v60, func | WNS >= 0 at 13.333 ns | +0.026 ns at ss, `u_window.state[10]` to the enable of `u_window.gen_entry[9].u_payload_gate.u_gate`; tt +2.87 ns, ff +3.90 ns; shift met at every corner (run 18: +0.265 ns) | 20, f4bf526 |
+| Hold, func and shift | WNS >= 0 | +0.050 ns at worst (ff), +0.061 ns at tt, +0.143 ns at ss, after the hold round's 126 buffers (run 18: +0.019 ns) | 20, f4bf526 |
+| Clock insertion delay at ss | <= 3.8 ns | 3.945 ns to the latest sink on sign-off's parasitics, missed (run 18: 4.05 ns) | 20, f4bf526 |
+| Clock skew at ss, tt, ff | <= 0.7 ns | 0.713 ns at ss (missed), 0.376 ns at tt, 0.256 ns at ff on sign-off's parasitics (run 18: 0.83, 0.39, 0.23 ns) | 20, f4bf526 |
+| Clock-pin slew at tt | <= 150 ps | 129 ps at worst (`range_base[243]`), met (run 14: 451 ps, 600 pins over) | 20, f4bf526 |
 | Global route overflow | 0 | 0 | 18, 9a5a1d8 |
-| Detailed route | no violation | none after the router (53 min at 8 threads), and sign-off's routing check passes once the final stage routes the clock trunks again (the first run found `clk_south_head_net` open after the repair round) | 18, 426f346 |
-| Static IR drop per rail | <= 3% | 0.44% (7.9 mV), fed at both ends of every met5 strap | 18, 426f346 |
-| Utilization after routing | at most 70% (floorplan check) | 51.8% of the core in cells, taps and SRAMs | 18, 426f346 |
-| Power, bench workload at tt | | 171.7 mW (an estimate: SRAM power from the typical Liberty and 8 mW each) | 18, 426f346 |
-| Antennas | none | 3 nets, the SRAM inputs `din0[10]`, `din0[25]`, `din0[31]` of `u_staging_sram_2` (run 14: 209) | 18, 426f346 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | met at every corner (run 14: 10 slew pins and 132.8 fF at a read data pin) | 18, 426f346 |
-| LVS | clean | clean | 18, 426f346 |
-| DRC | clean | clean | 18, 426f346 |
-| Signals on met1 to met4, met5 power only | | routed on met1 to met4, met5 carries the straps only | 18, 426f346 |
-| Scan chains | 8, 7 on clk and 1 on pclk | 1,990 or 1,991 flops on each clk chain and 86 on pclk, each chain crossing each SRAM row once, long hops buffered; the shift simulation of the final netlist loses no bit | 18, 426f346 |
+| Detailed route | no violation | none after the router (65 min at 8 threads, on run 18's global routes), the repair round (62 min) and the hold round (23 min); sign-off's routing check passes | 20, f4bf526 |
+| Static IR drop per rail | <= 3% | 0.44% (7.8 mV), fed at both ends of every met5 strap | 20, f4bf526 |
+| Utilization after routing | at most 70% (floorplan check) | 51.8% of the core in cells, taps and SRAMs | 20, f4bf526 |
+| Power, bench workload at tt | | 171.0 mW (an estimate: SRAM power from the typical Liberty and 8 mW each) | 20, f4bf526 |
+| Antennas | none | none (run 18: 3 nets into SRAM input pins) | 20, f4bf526 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | met at every corner (run 14: 10 slew pins and 132.8 fF at a read data pin) | 20, f4bf526 |
+| LVS | clean | clean | 20, f4bf526 |
+| DRC | clean | clean (4,721 s) | 20, f4bf526 |
+| Signals on met1 to met4, met5 power only | | routed on met1 to met4, met5 carries the straps only | 20, f4bf526 |
+| Scan chains | 8, 7 on clk and 1 on pclk | 1,990 or 1,991 flops on each clk chain and 86 on pclk, each chain crossing each SRAM row once, long hops buffered; the shift simulation of the final netlist loses no bit | 20, f4bf526 |
 | Starting utilization | 46% | 46% (core from cell and SRAM area) | 05, c5bfb9f |
 | Outline | 3:2, long edges north and south | die 3,089.36 x 2,061.76 um, frozen, and within the locked area and aspect ratio | 05, c5bfb9f |
 | Standard cells | 38,000 estimated, 76,000 planned (specification, section 3.1) | 76,266 at WINDOW_DEPTH 12; 76,336 with the admission change | 01, c5bfb9f; 15, c5d7a8c |
@@ -75,30 +73,29 @@ otherwise.
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
 | Bench, coverage, mutants on the patched RTL | as the base | 16 of 16 bench items, 99.73% lines, 99.09% branches, 27 of 30 and 20 of 20 mutants | sign-off function checks, 3654f25 |
-| Cells added or moved | <= 250 | 49 added (logic, repair buffers and 5 diodes), none moved, removed or resized, on run 18's first final database; sign-off's frozen check passes | 19, 426f346 |
-| Clock tree | unchanged, new flops on existing leaves | 4,008 clock nets in base and ECO; the two new flops on existing leaves | 19, 426f346 |
-| Scan chains | new flops in existing chains | both new flops in chain 1; the shift simulation of the ECO netlist loses no bit (14,021 flops) | 19, 426f346 |
-| Equivalence, frozen placement, routing, DRC, LVS | pass | pass | 19, 426f346 |
-| Setup and hold | as the base | setup -0.28 ns at ss on one endpoint, the new register `read_ahead_reserve`; hold +0.015 ns at worst | 19, 426f346 |
-| Electrical | as the base | 21 slew pins and 3 load pins over at ss, all on the ECO's own nets (1.78 ns at worst) | 19, 426f346 |
+| Cells added or moved | <= 250 | 71 added (logic, 7 tap buffers, repair buffers and a diode), none moved, removed or resized, on run 20's final database; sign-off's frozen check passes | 21, c441650 |
+| Clock tree | unchanged, new flops on existing leaves | 3,535 clock nets in base and ECO; the two new flops on existing leaves (`clk_tree_0_3_3_0`, `clk_tree_0_3_7_1`) | 21, c441650 |
+| Scan chains | new flops in existing chains | both new flops in chain 1; the shift simulation of the ECO netlist loses no bit (14,021 flops) | 21, c441650 |
+| Equivalence, frozen placement, antenna, crossings, clocks, IR | pass | pass | 21, c441650 |
+| Setup and hold | as the base | setup -0.137 ns at ss on one endpoint, `u_window.state[10]` to the new register `read_ahead_reserve` (run 19: -0.28 ns); hold +0.049 ns at worst by the final stage's extraction | 21, c441650 |
+| Electrical | as the base | met at every corner (run 19: 21 slew pins and 3 load pins over) | 21, c441650 |
+| Routing, DRC, LVS | pass | not finished at this commit: the sign-off run of run 21 was still in its routing, LVS and DRC checks | 21, c441650 |
+The whole sign-off run of run 20 (`signoff run` on the GDS of the make
+chain at f4bf526, with the antenna row taken out of signoff/pending; DRC
+took 4,721 s beside other runs) passes all 31 checks that apply, record
+included, and ends in `SIGNOFF PASS rmap_target`. A first run of the same
+command was stopped by the machine's memory limit after its IR drop check,
+while a second sign-off and the ECO layout ran beside it; its antenna check
+had passed and failed only the stale pending row. The project's own checks
+ran through `make signoff` after that first run, on the same layout: scan
+shift simulation, four-state check of the final netlist and floorplan check
+pass, and the clock check fails at ss as above. runs/signoff.csv still
+holds run 18's figures, which the record check found within its 2% of run
+20's. Runs 20 and 21 give the tool's lines.
 
-The second whole sign-off run of run 18 (`make signoff` after the final
-stage's trunk fix; DRC took 2,735 s) passes lock, rebuilt, design, size,
-structure, bench, coverage, mutants, crossings, equivalence, the RTL
-comparison, gate simulation on both netlists, placement, macros, grid,
-power, IR drop, parasitics, electrical, slack, clocks, corners, SDC,
-constraints, exceptions, routing, LVS, DRC and goals (29 checks). Antenna
-stands open on three nets, and record failed on the timed endpoint count,
-which the --record run afterwards wrote. Of the project's own checks, the
-scan shift simulation, the four-state check and the floorplan check pass,
-and the clock check passes at tt and ff and fails at ss (insertion delay
-and skew). Runs 18 and 19 give the tool's lines.
-
-The ECO layout (run 19) routes the clock trunks again itself, so it is
-whole on the first final database, whose trunk was open. A stage on the
-routed database that stops on DRT-1231 is run again with the named nets'
-wires removed (flow/run_again.sh), as seen on run 14's layout; neither the
-repair round nor the ECO met that stop on run 18.
+A stage on the routed database that stops on DRT-1231 is run again with the
+named nets' wires removed (flow/run_again.sh), as seen on run 14's layout;
+no stage met that stop in runs 18 to 21.
 
 ## RTL freeze
 
@@ -151,7 +148,7 @@ PDK is found through `$PDK_ROOT` and the flow's platform files through
 | `make test` | the CI test: sign-off of lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs the Murphi models of the transaction window (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final`, `gds` | the flow stages, each saved as a database under build/rmap_target |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `route_repair`, `route_hold`, `final`, `gds` | the flow stages, each saved as a database under build/rmap_target; `route_repair` trims the clock branches and repairs on the routed parasitics, `route_hold` repairs hold again on the extracted routes and clears the last antenna pins |
 | `make views` | the hand-off views from the final database: GDS, LEF abstract, Liberty at ss, tt and ff (one session per corner), netlist, SPEF at each corner and SDC for each mode, under build/rmap_target/views |
 | `make feed-points` | writes the static-drop feed points from the floorplan database, which sign-off compares with signoff/rmap_target.feeds.toml |
 | `make scan-sim`, `make check-clock` | the scan shift simulation of the final netlist and the clock tree measure at every corner and mode |
@@ -171,27 +168,25 @@ repeat exactly. A stage is rebuilt when the content of its inputs changes.
 Open items stand in signoff/pending with their figures, causes and the
 attempts made. In short:
 
-- Three antenna nets into SRAM input pins (`din0[10]`, `din0[25]`,
-  `din0[31]` of `u_staging_sram_2`) keep their ratio over the limit with
-  five diodes each: the met4 route to the pin is long against the pin's gate
-  area. The next step is a buffer beside each SRAM input pin.
-- The clock tree misses its insertion delay limit (4.05 ns) and its skew
-  limit (0.83 ns) at ss; tt and ff meet both, and clock-pin slew at tt is
-  met. The pin sits at the southwest corner and the farthest flops are
-  about 4.5 mm away, so the tree's structure alone needs about 3.3 ns
-  before any balancing (floorplan document, section 6.2), and balancing
-  overshoots its target by about 0.2 ns in its leaf rounds.
+- The clock tree misses its insertion delay limit (3.945 ns against 3.8)
+  and its skew limit (0.713 ns against 0.7) at ss in run 20; tt and ff meet
+  both, and clock-pin slew at tt is met. The repair round's trim took out
+  474 balance delays, but the feed buffer that it gave one late clock gate
+  loaded the east quadrant's net, so every leaf below `clk_tree_2` came
+  about 0.2 ns later than the trim had measured; all of the 20 latest
+  leaves lie there. The next step is a feed on the gate's output side and a
+  second trim in the hold round on the extracted routes.
+- The ECO revision is listed in signoff/pending under `rmap_target_eco`
+  with its figures from run 21 (see the ECO table above).
+- The whole `make signoff` from a clean checkout, which rebuilds the chain
+  from synthesis (about eight hours at eight threads), has not been run on
+  this flow; run 20 took the chain from the detailed route on.
+- The hand-off views (`make views`) were built on run 18's final database
+  and not yet on run 20's.
 - The kit's `repair_antennas` crashed (signal 11) on the routed layout of
-  run 18, so the repair round places its diodes by script. The repair
-  round, as now in the chain, ran once, on run 18.
-- The ECO revision misses setup by 0.28 ns on its new register and has
-  slew and load misses on its own nets, since its repair holds every base
-  net; it was laid on run 18's first final database, not on the second.
-  Its misses stand in signoff/pending under `rmap_target_eco`, and its
-  figures are in runs/signoff.csv (run 19).
-- The repair round's incremental route can leave a clock trunk open; the
-  final stage routes the trunks again whole, which the second run of run 18
-  showed clean in sign-off.
+  run 18, so the repair round places its diodes by script, and the SRAM
+  pins and the pins that diodes do not clear get buffers (run 20: 17 SRAM
+  pins in the repair round, 5 other pins in the hold round).
 - The four mutants that survive are named with the reading of the
   specification that frees them: mutant 25 (which entry, and so which AXI
   ID, a later command gets, interface specification section 4.2), mutant
@@ -199,9 +194,9 @@ attempts made. In short:
   and mutants 28 and 95, which change no port (specification section 11.4).
 - The Murphi models (`make model`) pass; zero-length writes without a reply,
   which the RTL gives an entry, are outside them.
-- The flow's own extraction now uses the kit's rules and cut resistances at
-  every corner; in run 18 the repair round's figures equal sign-off's to
-  the picosecond (setup +0.265 ns at ss).
+- The flow's own extraction uses the kit's rules and cut resistances at
+  every corner; in run 20 the final stage's figures equal sign-off's to the
+  picosecond (setup +0.026 ns at ss, hold +0.050 ns at ff).
 - CI (`.ci/run`) passed from a clean clone with an empty HOME at cc6c9e7,
   with run 18's flow (leaf span, scan hop buffers, repair round, trunk
   routing), in 821 s.
