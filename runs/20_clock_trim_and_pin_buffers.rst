@@ -207,5 +207,6 @@ the same figures at every corner and mode.
 
 So sign-off passes on the base revision of run 20, and its closure stays
 open on the clock check at ss. The run took the chain from the detailed
-route on; a whole ``make signoff`` from a clean checkout was not run, and
-the hand-off views were not rebuilt.
+route on; a whole ``make signoff`` from a clean checkout was not run.
+``make views`` on this final database ended in ``views: PASS 11 views from
+build/rmap_target/6_final.odb``.

@@ -54,5 +54,6 @@ The launching flop's clock arrives at 4.00 ns at ss, below ``clk_tree_2``,
 whose leaves run 20's clock feed made about 0.2 ns later (run 20), while
 the new register sits on a west leaf. The pending rows of run 19 for
 electrical and antenna were taken out before the run, and the slack row
-carries this run's figure. Routing, LVS, DRC and record had not finished
-when this record was written.
+carries this run's figure. Routing (964 s) and LVS (1,662 s) passed
+later in the same run; DRC and record had not finished when this record
+was written.

@@ -17,21 +17,23 @@ north, the read-ahead row in the south, and the logic in the central region
 between them, with the SpaceFibre pins on the west edge and the AXI4 pins on
 the east edge. The grey lines are the met5 supply straps.
 
-**The base revision passes sign-off; the ECO revision does not.** The
-base revision of run 20 (the RTL of run 15, flow at commit f4bf526) was
-routed, repaired on its routed parasitics with the clock trim, given a hold
-round, streamed to GDS and taken through the whole sign-off run, which
-ends in `SIGNOFF PASS rmap_target: 31 passed` (setup +0.026 ns at ss, hold
-+0.050 ns at worst, no antenna net, DRC and LVS clean). That run was
-`signoff run` on the run's GDS, not yet one `make signoff` on a clean
-checkout. Of the project's own checks on the same layout, the scan shift
-simulation, the four-state check and the floorplan check pass, and the
-clock check passes at tt and ff and misses its insertion delay (3.945 ns
-against 3.8) and skew (0.713 ns against 0.7) limits at ss, so the base
-revision's closure stays open. The functional change (ECO) revision was laid
-on run 20's final database (run 21): 71 cells added and none moved, with frozen layout, equivalence, antenna and electrical passing, and setup missed by 0.137 ns on its new register, so it is not signed off. The hand-off views were
-last built from run 18's final database. Every open item stands in
-signoff/pending with its figure, cause and attempts.
+**The base revision passes sign-off; the ECO revision does not.** The base
+revision of run 20 (the RTL of run 15, flow at commit f4bf526) was routed,
+repaired on its routed parasitics with the clock trim, given a hold round,
+streamed to GDS and taken through the whole sign-off run, which ends in
+`SIGNOFF PASS rmap_target: 31 passed` (setup +0.026 ns at ss, hold +0.050 ns
+at worst, no antenna net, DRC and LVS clean). That run was `signoff run` on
+the run's GDS, not yet one `make signoff` on a clean checkout. Of the
+project's own checks on the same layout, the scan shift simulation, the
+four-state check and the floorplan check pass, and the clock check passes at
+tt and ff and misses its insertion delay (3.945 ns against 3.8) and skew
+(0.713 ns against 0.7) limits at ss, so the base revision's closure stays
+open. The functional change (ECO) revision was laid on run 20's final
+database (run 21): 71 cells added and none moved, with frozen layout,
+equivalence, antenna and electrical passing, and setup missed by 0.137 ns on
+its new register, so it is not signed off. The hand-off views of run 20
+build with `make views`. Every open item stands in signoff/pending with its
+figure, cause and attempts.
 
 ## Targets and results
 
@@ -79,7 +81,7 @@ parasitics extracted by sign-off, unless the row says otherwise.
 | Equivalence, frozen placement, antenna, crossings, clocks, IR | pass | pass | 21, c441650 |
 | Setup and hold | as the base | setup -0.137 ns at ss on one endpoint, `u_window.state[10]` to the new register `read_ahead_reserve` (run 19: -0.28 ns); hold +0.049 ns at worst by the final stage's extraction | 21, c441650 |
 | Electrical | as the base | met at every corner (run 19: 21 slew pins and 3 load pins over) | 21, c441650 |
-| Routing, DRC, LVS | pass | not finished at this commit: the sign-off run of run 21 was still in its routing, LVS and DRC checks | 21, c441650 |
+| Routing, DRC, LVS | pass | routing and LVS pass; DRC had not finished at this commit | 21, c441650 |
 The whole sign-off run of run 20 (`signoff run` on the GDS of the make
 chain at f4bf526, with the antenna row taken out of signoff/pending; DRC
 took 4,721 s beside other runs) passes all 31 checks that apply, record
@@ -181,8 +183,6 @@ attempts made. In short:
 - The whole `make signoff` from a clean checkout, which rebuilds the chain
   from synthesis (about eight hours at eight threads), has not been run on
   this flow; run 20 took the chain from the detailed route on.
-- The hand-off views (`make views`) were built on run 18's final database
-  and not yet on run 20's.
 - The kit's `repair_antennas` crashed (signal 11) on the routed layout of
   run 18, so the repair round places its diodes by script, and the SRAM
   pins and the pins that diodes do not clear get buffers (run 20: 17 SRAM
@@ -197,6 +197,5 @@ attempts made. In short:
 - The flow's own extraction uses the kit's rules and cut resistances at
   every corner; in run 20 the final stage's figures equal sign-off's to the
   picosecond (setup +0.026 ns at ss, hold +0.050 ns at ff).
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at cc6c9e7,
-  with run 18's flow (leaf span, scan hop buffers, repair round, trunk
-  routing), in 821 s.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at 9928ab8,
+  with run 20's flow, in 772 s.
