@@ -187,8 +187,9 @@ IR drop                      0.44% (7.8 mV)             0.44% (7.9 mV)
 The worst setup path at ss runs from ``u_window.state[10]`` to the enable
 of ``u_window.gen_entry[9].u_payload_gate.u_gate``; its launching flop lies
 in the east quadrant, which the feed made later. The record check found
-run 20's figures within 2% of run 18's in runs/signoff.csv, which was not
-renewed.
+run 20's figures within 2% of run 18's in runs/signoff.csv; a later
+``signoff run --only ... --record`` on the same layout wrote run 20's
+figures into it.
 
 The project's own checks ran in the first ``make signoff`` on the same
 layout, with sign-off's parasitics of that run: the scan shift simulation

@@ -38,9 +38,9 @@ The project's ECO checks pass, and each fails on its damaged input:
 Sign-off
 --------
 
-The whole sign-off run of the ECO configuration passed 25 checks by the
-time of this record, electrical, antenna, frozen and equivalence among
-them, and failed slack on one endpoint:
+The whole sign-off run of the ECO configuration passed 30 checks,
+electrical, antenna, frozen and equivalence among them, and failed slack
+on one endpoint:
 
 ::
 
@@ -54,6 +54,18 @@ The launching flop's clock arrives at 4.00 ns at ss, below ``clk_tree_2``,
 whose leaves run 20's clock feed made about 0.2 ns later (run 20), while
 the new register sits on a west leaf. The pending rows of run 19 for
 electrical and antenna were taken out before the run, and the slack row
-carries this run's figure. Routing (964 s) and LVS (1,662 s) passed
-later in the same run; DRC and record had not finished when this record
-was written.
+carries this run's figure; since the run read signoff/pending at its
+start, slack stands as failed, not open. The run ended:
+
+::
+
+   PASS  routing      6 of 6 items passed, 964 s
+   PASS  lvs          10 of 10 items passed, 1662 s
+   PASS  drc          3 of 3 items passed, 2923 s
+   FAIL  record       18 of 19 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_cells
+   SIGNOFF FAIL rmap_target_eco (not signed off): 30 passed; failed: slack, record; not applicable: levels, faults
+
+The ECO revision is not signed off. runs/signoff.csv keeps run 19's ECO
+figures and has no eco_cells row; no --record run of the ECO configuration
+was made.

@@ -81,7 +81,7 @@ parasitics extracted by sign-off, unless the row says otherwise.
 | Equivalence, frozen placement, antenna, crossings, clocks, IR | pass | pass | 21, c441650 |
 | Setup and hold | as the base | setup -0.137 ns at ss on one endpoint, `u_window.state[10]` to the new register `read_ahead_reserve` (run 19: -0.28 ns); hold +0.049 ns at worst by the final stage's extraction | 21, c441650 |
 | Electrical | as the base | met at every corner (run 19: 21 slew pins and 3 load pins over) | 21, c441650 |
-| Routing, DRC, LVS | pass | routing and LVS pass; DRC had not finished at this commit | 21, c441650 |
+| Routing, DRC, LVS | pass | pass (DRC 2,923 s); the whole run ends `SIGNOFF FAIL rmap_target_eco: 30 passed; failed: slack, record` (record: no eco_cells figure in runs/signoff.csv) | 21, c441650 |
 The whole sign-off run of run 20 (`signoff run` on the GDS of the make
 chain at f4bf526, with the antenna row taken out of signoff/pending; DRC
 took 4,721 s beside other runs) passes all 31 checks that apply, record
@@ -91,9 +91,10 @@ while a second sign-off and the ECO layout ran beside it; its antenna check
 had passed and failed only the stale pending row. The project's own checks
 ran through `make signoff` after that first run, on the same layout: scan
 shift simulation, four-state check of the final netlist and floorplan check
-pass, and the clock check fails at ss as above. runs/signoff.csv still
-holds run 18's figures, which the record check found within its 2% of run
-20's. Runs 20 and 21 give the tool's lines.
+pass, and the clock check fails at ss as above. The record check found
+run 20's figures within 2% of run 18's in runs/signoff.csv, which a later
+--record run then renewed with run 20's. Runs 20 and 21 give the tool's
+lines.
 
 A stage on the routed database that stops on DRT-1231 is run again with the
 named nets' wires removed (flow/run_again.sh), as seen on run 14's layout;
