@@ -116,9 +116,9 @@ The final stage routed the five trunk nets again and found no antenna net.
 A reading of the new stage after the run found one difference from the
 repair round that its comment does not state: it keeps registers from
 sizing by their CLK and GATE pins only, while the repair round also holds
-masters with GATE_N (the scan lockup latches). Its hold repair inserts
-buffers; whether it resized a lockup latch in this run was not checked.
-The stage is left as run, so that make rebuilds this layout.
+masters with GATE_N. The final netlist holds no cell with a GATE_N pin (no
+``dl*`` latch at all), so the difference changes nothing here; the stage
+is left as run, so that make rebuilds this layout.
 
 .. image:: img/20_routed.png
 
