@@ -11,6 +11,11 @@
 # still late gets a feed buffer of its own from the net above its driver:
 # in run 18 the gate u_regs.gen_range[6].gen_field[0] hung 560 um from its
 # driver with 19 other loads, and took 0.88 ns from a 0.59 ns input slew.
+# The feed buffer stands beside that driver, so that the long wire to the
+# gate hangs on the feed buffer alone. In run 20 it stood beside the gate,
+# and the 560 um wire then hung on the net above the driver, which feeds the
+# whole east quadrant: every leaf there came about 0.2 ns later than the
+# trim measured (clk_tree_2_0 output 2.691 against 2.491 ns at ss).
 # The high mark leaves 0.15 ns for the routes that the round changes.
 set trim_high [expr {$insertion_limit - 0.15}]
 set trim_low  [expr {$insertion_limit - $skew_limit + 0.05}]
@@ -72,7 +77,7 @@ proc net_driver {net} {
     error "clock_trim: net [$net getName] has no driver"
 }
 
-# A clkbuf_16 beside the gate, driven from the input net of the gate's driver
+# A clkbuf_16 beside the gate's driver, driven from that driver's input net
 proc feed_gate {gate} {
     set block [ord::get_db_block]
     set clock [$gate findITerm CLK]
@@ -87,7 +92,7 @@ proc feed_gate {gate} {
     [$buffer findITerm X] connect $net
     $clock disconnect
     $clock connect $net
-    $buffer setLocation {*}[$gate getLocation]
+    $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
     return 1
 }
