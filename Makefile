@@ -35,13 +35,22 @@ check-floorplan: ci-flow
 
 # The whole sign-off builds the GDS, runs the command and then the project's
 # own checks, and reports a failure of any of them only after all have run.
+# signoff-base is the base revision alone; signoff goes on to the ECO
+# revision, laid out on the base's final database, with its own checks.
 OWN_CHECKS := scan-sim xcheck-final check-clock check-utilization
 
-signoff: gds feed-points
+.PHONY: signoff-base
+signoff-base: gds feed-points
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) --out build/signoff/full-$(notdir $(BUILD_DIR)) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) \
 	    CLOCK_SPEF=build/signoff/full-$(notdir $(BUILD_DIR))/parasitics/CORNER.spef || status=1; \
+	exit $$status
+
+signoff: gds feed-points
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory -k eco-signoff eco-checks || status=1; \
 	exit $$status
 
 check-utilization: $(BUILD_DIR)/6_final.odb

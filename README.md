@@ -157,7 +157,8 @@ PDK is found through `$PDK_ROOT` and the flow's platform files through
 | `make scan-sim`, `make check-clock` | the scan shift simulation of the final netlist and the clock tree measure at every corner and mode |
 | `make xcheck`, `make xcheck-final` | four-state simulation after reset of the synthesized and of the routed netlist |
 | `make check-utilization` | the floorplan check, with the utilization of cells and SRAMs over the core, on the final database |
-| `make signoff` | builds the GDS, runs `signoff run` in both modes at all three corners, then every check above on the final views |
+| `make signoff-base` | builds the base GDS, runs `signoff run` in both modes at all three corners, then every check above on the final views |
+| `make signoff` | `make signoff-base`, then `make eco-signoff` and `make eco-checks`: both revisions, each with its own checks |
 | `make eco-sources`, `make eco-bench` | apply eco/rtl.patch and eco/tb.patch to copies under build/eco/src, and run the ECO revision's bench: the base runs and the runs of the read-reserve rule |
 | `make eco-synth`, `make eco-signoff-function` | synthesize the patched RTL under build/eco/synth, and run sign-off's bench, coverage and mutants on the ECO revision |
 | `make eco`, `make eco-checks`, `make eco-check-faults` | build the ECO revision's layout from the base's final database (new logic synthesized alone, placed and routed with every other cell locked), check cells added or moved, the clock tree, the new flops' leaves and the chains, and show each check failing on a damaged copy |
