@@ -101,9 +101,16 @@ set clock_feed_count 0
 proc trim_clock_delays {high low} {
     set block [ord::get_db_block]
     sta::worst_slack_cmd max
+    # Each sink at the arrival of the rising edge. The midpoint of early and
+    # late arrival, which the trim read through run 22, is the rising edge
+    # at a register but mixes the falling edge in at an SRAM clock pin (0.35
+    # to 0.48 ns earlier at ss in run 22), so the read-ahead SRAMs kept
+    # balance delays while their rising edge came at 4.06 ns.
     set latency {}
     dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
-        dict set latency [[sta::sta_to_db_pin $pin] getName] [expr {[dict get $corners slow] * 1e9}]
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $found clk slow]} { error "clock_trim: no rising clk arrival at [get_full_name $pin]" }
+        dict set latency [[sta::sta_to_db_pin $pin] getName] [expr {[dict get $found clk slow] * 1e9}]
     }
     set before [tcl::mathfunc::max {*}[dict values $latency]]
     set early  [tcl::mathfunc::min {*}[dict values $latency]]

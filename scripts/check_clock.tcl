@@ -70,8 +70,12 @@ if {[catch {read_sdc $sdc} message]} { stop "reading $sdc: $message" }
 # Insertion delay and skew
 # ------------------------------------------------------------------------------
 
-# Each sink is a register or SRAM clock pin, at the midpoint of its early and
-# late arrival, so the latency matches the port budgets of the SDC.
+# Each sink is a register or SRAM clock pin, at the arrival of the clock's
+# rising edge at that pin. Through run 22 this check read the midpoint of
+# each pin's early and late arrival: at a register that is the rising edge,
+# but at an SRAM clock pin, which has arcs on both edges, it mixed in the
+# falling edge and read the pin 0.35 to 0.48 ns early at ss (run 22: 3.580
+# against 4.062 ns at u_read_ahead_sram_2 clk0).
 set latencies [::clock_arrival::latencies {}]
 set report [open [file join $::env(REPORT_DIR) check_clock_${corner}_$mode.txt] w]
 puts $report "database   $database"
@@ -87,7 +91,9 @@ foreach clock {clk pclk} {
     set high -1e9
     dict for {pin corners} [dict get $latencies $clock] {
         if {[dict size $corners] != 1} { stop "expected one corner, found [dict keys $corners]" }
-        set value [expr {[lindex $corners 1] * 1e9}]
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $found $clock]} { stop "no rising $clock arrival at [get_full_name $pin]" }
+        set value [expr {[lindex [dict get $found $clock] 1] * 1e9}]
         lappend values $value
         if {[[[$pin instance] cell] name] eq $sram_master} { incr srams }
         if {$value > $high} { set high $value; set latest [get_full_name $pin] }
