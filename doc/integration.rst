@@ -2,15 +2,17 @@
 Tanigawa-RMAP Integration Notes
 ===============================
 
-**Status.** The figures below are of run 13 (commit f14fb71), taken from its
-final database ``build/rmap_target/6_final.odb`` and from the hand-off views
-that ``make views`` writes from it. The block is not signed off and is still
-being closed: setup misses by 0.70 ns at ss, hold by up to 0.16 ns on scan
-inputs, and the clock tree misses its insertion-delay and skew limits on the
-routed layout (README, open items). Pin positions and supply straps are
-frozen with the outline; timing figures will change with the repair stage
-and the reworked tree. Figures marked *(est.)* rest on the SRAMs'
-typical-only timing view.
+**Status.** The clock arrival, power and IR drop figures below are of
+run 22 (commit 0663398), taken from its final database
+``build/rmap_target/6_final.odb``, from sign-off's run on it and from the
+hand-off views that ``make views`` wrote from it. The pin loads and the
+other pin and port figures are of run 13 (commit f14fb71) and were not
+measured again on run 22; the pins and straps themselves have not moved. The base revision of run 22 passes sign-off
+(``SIGNOFF PASS rmap_target``), but its clock tree misses the block's
+insertion-delay and skew limits at ss at the read-ahead SRAMs' clock pins
+(section 2), and its closure is still open (README, open items). Pin
+positions and supply straps are frozen with the outline. Figures marked
+*(est.)* rest on the SRAMs' typical-only timing view.
 
 1 Block
 =======
@@ -49,18 +51,27 @@ carry the least and most as ``min_clock_tree_path`` and
 sign-off's extraction of this layout.
 
 =============================  =====================  =====================  =====================
-Arrival (ns), run 13           ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
+Arrival (ns), run 22           ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
 =============================  =====================  =====================  =====================
-``clk`` mean, 13,853 flops     **3.38**               **1.88**               **1.23**
-``clk`` least to most          2.85 to 4.36           1.60 to 2.38           1.07 to 1.50
-``clk`` at 16 SRAM clock pins  3.02 to 3.72 *(est.)*  1.67 to 2.08           1.11 to 1.35 *(est.)*
-``pclk`` mean, 86 flops        0.63                   0.37                   0.25
+``clk`` mean, 13,933 registers **3.55**               **1.98**               **1.30**
+``clk`` least to most          3.26 to 3.74           1.82 to 2.10           1.19 to 1.38
+``clk`` at 16 SRAM clock pins  3.52 to 4.00 *(est.)*  1.96 to 2.24           1.28 to 1.45 *(est.)*
+``pclk`` mean, 86 registers    0.68                   0.39                   0.27
 =============================  =====================  =====================  =====================
 
+These rows are the clock arrival reports that ``make views`` writes beside
+each Liberty view (build/rmap_target/views_work), on the view's own SPEF,
+which the flow extracts with the kit's rules. On sign-off's parasitics the
+project's clock check, reading the rising edge at every sink, gives at ss
+3.31 to 3.80 ns at the registers and 3.58 to 4.06 ns at the SRAM clock pins
+(run 22, check of commit 0a9cfd7).
+
 The limits of the block are 3.8 ns of ``clk`` insertion delay and 0.7 ns of
-skew at every corner. The routed tree misses both at ss (sign-off: 4.43 ns to
-the latest sink, 1.55 ns of skew), so the mean will move when the tree is
-rebuilt. Take the figures from the views of the delivered revision.
+skew at every corner, SRAM clock pins included. Run 22 meets both at the
+registers and misses both at ss at the SRAM clock pins (4.06 ns, 0.75 ns of
+skew by the rising edge); tt and ff meet both. The register mean, which the
+neighbours balance against, is the figure least moved by that work; take
+the figures from the views of the delivered revision.
 
 3 Resets
 ========
@@ -222,10 +233,10 @@ x = 17.36 um and x = 3,072.00 um (signoff/rmap_target.feeds.toml, written by
 ``make feed-points``).
 
 From those points the block drops 0.44% on ``VPWR`` and 0.43% on ``VGND``
-(run 13) against a limit of 3% per rail, with each SRAM taken as 8 mW
+(run 22) against a limit of 3% per rail, with each SRAM taken as 8 mW
 *(est.)*. The chip's own drop to the feed points adds to it, so the chip
-budget must leave the block its 3%. The block takes 172.5 mW at tt on the
-bench workload, 97.3 mW of it in the SRAMs *(est.)*.
+budget must leave the block its 3%. The block takes 171.0 mW at tt on the
+bench workload, 97.3 mW of it in the SRAMs *(est.)* (run 22).
 
 7 Scan
 ======

@@ -22,3 +22,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 18b_trunks_routed_in_final,426f346,final,0.265,0.00,0.019,0,0,952179,same repaired layout with the clock trunks routed again in the final stage; 29 sign-off checks pass; antenna (3 SRAM input nets) open; clock check fails at ss only (4.05 ns and 0.83 ns)
 20_clock_trim_and_pin_buffers,f4bf526,final,0.026,0.00,0.050,0,0,952425,run 18 global routes routed again; repair round with 474 balance delays trimmed and 17 SRAM pin buffers; hold round with 126 hold buffers and 5 antenna pin buffers; SIGNOFF PASS (31 checks); clock check fails at ss (3.945 ns and 0.713 ns)
 21_eco_on_run20,c441650,eco,-0.137,,0.049,,,,ECO layout on run 20 final: 71 cells added and none moved; electrical antenna frozen equiv pass; setup -0.137 ns on the new register
+22_gate_feed_beside_driver,0663398,final,0.165,0.00,0.045,0,0,951161,gate feed buffer placed beside its driver; repair round from run 20 detailed route; SIGNOFF PASS (31 checks) in make signoff; clock at ss by the rising edge 4.062 ns and 0.748 ns (missed; the check of that commit read 3.796 and 0.565 by the midpoint)
+23_eco_on_run22,c441650,eco,0.019,,0.045,,0,,ECO layout on run 22 final: 70 cells added (sign-off) and none moved; SIGNOFF PASS rmap_target_eco (31 checks) with --record; base clock rows apply (same tree)

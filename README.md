@@ -10,57 +10,60 @@ level in sky130 (sky130_fd_sc_hd) at 75 MHz with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD Tcl flow under make.
 
-![Routed design](runs/img/20_routed.png)
+![Routed design](runs/img/22_routed.png)
 
-The picture shows the routed design of run 20: the staging SRAM row in the
+The picture shows the routed design of run 22: the staging SRAM row in the
 north, the read-ahead row in the south, and the logic in the central region
 between them, with the SpaceFibre pins on the west edge and the AXI4 pins on
 the east edge. The grey lines are the met5 supply straps.
 
-**The base revision passes sign-off; the ECO revision does not.** The base
-revision of run 20 (the RTL of run 15, flow at commit f4bf526) was routed,
-repaired on its routed parasitics with the clock trim, given a hold round,
-streamed to GDS and taken through the whole sign-off run, which ends in
-`SIGNOFF PASS rmap_target: 31 passed` (setup +0.026 ns at ss, hold +0.050 ns
-at worst, no antenna net, DRC and LVS clean). That run was `signoff run` on
-the run's GDS, not yet one `make signoff` on a clean checkout. Of the
-project's own checks on the same layout, the scan shift simulation, the
-four-state check and the floorplan check pass, and the clock check passes at
-tt and ff and misses its insertion delay (3.945 ns against 3.8) and skew
-(0.713 ns against 0.7) limits at ss, so the base revision's closure stays
-open. The functional change (ECO) revision was laid on run 20's final
-database (run 21): 71 cells added and none moved, with frozen layout,
-equivalence, antenna and electrical passing, and setup missed by 0.137 ns on
-its new register, so it is not signed off. The hand-off views of run 20
-build with `make views`. Every open item stands in signoff/pending with its
-figure, cause and attempts.
+**Both revisions pass sign-off; the base revision's closure stays open on
+the clock tree.** The base revision of run 22 (the RTL of run 15, flow at
+commit 0663398) went through `make signoff` from the cached detailed route:
+the repair round with the clock trim, the hold round, the final stage, the
+GDS and the whole sign-off run, which ends in `SIGNOFF PASS rmap_target: 31
+passed` (setup +0.165 ns at ss, hold +0.045 ns at worst, no antenna net, DRC
+and LVS clean), and the project's own checks, which all passed in that make.
+A query made afterwards found that the project's clock check read the SRAM
+clock pins at the midpoint of their rising and falling arrivals; by the
+rising edge the read-ahead SRAMs' clock pins come at up to 4.062 ns at ss
+(limit 3.8) and the skew over every sink is 0.748 ns (limit 0.7), while the
+registers alone meet both. The check and the trim read the rising edge from
+commit 0a9cfd7, and the clock rows stand in signoff/pending. The functional
+change (ECO) revision of run 23, laid on run 22's final database with 70
+cells added and none moved, ends in `SIGNOFF PASS rmap_target_eco: 31
+passed` (setup +0.019 ns at ss) and passes the project's ECO checks; it
+keeps the base's clock tree, so the base's clock rows apply to it too. A
+whole `make signoff` from a clean checkout has not been run to its end, and
+no release was made. The hand-off views of run 22 build with `make views`.
 
 ## Targets and results
 
 Each figure names the run (runs/) and the commit that made it. Figures of
-run 20 come from the whole sign-off run on its GDS (flow at f4bf526), with
-parasitics extracted by sign-off, unless the row says otherwise.
+run 22 come from the whole sign-off run in `make signoff` on its GDS (flow
+at 0663398), with parasitics extracted by sign-off, unless the row says
+otherwise.
 
 ### Base revision
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock setup at ss_100C_1v60, func | WNS >= 0 at 13.333 ns | +0.026 ns at ss, `u_window.state[10]` to the enable of `u_window.gen_entry[9].u_payload_gate.u_gate`; tt +2.87 ns, ff +3.90 ns; shift met at every corner (run 18: +0.265 ns) | 20, f4bf526 |
-| Hold, func and shift | WNS >= 0 | +0.050 ns at worst (ff), +0.061 ns at tt, +0.143 ns at ss, after the hold round's 126 buffers (run 18: +0.019 ns) | 20, f4bf526 |
-| Clock insertion delay at ss | <= 3.8 ns | 3.945 ns to the latest sink on sign-off's parasitics, missed (run 18: 4.05 ns) | 20, f4bf526 |
-| Clock skew at ss, tt, ff | <= 0.7 ns | 0.713 ns at ss (missed), 0.376 ns at tt, 0.256 ns at ff on sign-off's parasitics (run 18: 0.83, 0.39, 0.23 ns) | 20, f4bf526 |
-| Clock-pin slew at tt | <= 150 ps | 129 ps at worst (`range_base[243]`), met (run 14: 451 ps, 600 pins over) | 20, f4bf526 |
+| Core clock setup at ss_100C_1v60, func | WNS >= 0 at 13.333 ns | +0.165 ns at ss, `u_window.state[10]` to the enable of `u_window.gen_entry[9].u_payload_gate.u_gate`; tt +2.90 ns, ff +3.91 ns; shift met at every corner (run 20: +0.026 ns) | 22, 0663398 |
+| Hold, func and shift | WNS >= 0 | +0.045 ns at worst (ff, a scan input), +0.065 ns at tt, +0.184 ns at ss, after the hold round's 11 buffers (run 20: +0.050 ns) | 22, 0663398 |
+| Clock insertion delay at ss | <= 3.8 ns | 4.062 ns by the rising edge at `u_read_ahead_sram_2` clk0 on sign-off's parasitics, missed; registers 3.796 ns (run 20: 3.945 ns read at the midpoint, which understates SRAM clock pins) | 22, 0663398; check 0a9cfd7 |
+| Clock skew at ss, tt, ff | <= 0.7 ns, SRAM clock pins included | 0.748 ns at ss (missed), 0.416 ns at tt, 0.262 ns at ff by the rising edge on sign-off's parasitics; registers alone 0.482 ns at ss | 22, 0663398; check 0a9cfd7 |
+| Clock-pin slew at tt | <= 150 ps | 126 ps at worst (`range_base[243]`), met (run 14: 451 ps, 600 pins over) | 22, 0663398 |
 | Global route overflow | 0 | 0 | 18, 9a5a1d8 |
-| Detailed route | no violation | none after the router (65 min at 8 threads, on run 18's global routes), the repair round (62 min) and the hold round (23 min); sign-off's routing check passes | 20, f4bf526 |
-| Static IR drop per rail | <= 3% | 0.44% (7.8 mV), fed at both ends of every met5 strap | 20, f4bf526 |
-| Utilization after routing | at most 70% (floorplan check) | 51.8% of the core in cells, taps and SRAMs | 20, f4bf526 |
-| Power, bench workload at tt | | 171.0 mW (an estimate: SRAM power from the typical Liberty and 8 mW each) | 20, f4bf526 |
-| Antennas | none | none (run 18: 3 nets into SRAM input pins) | 20, f4bf526 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | met at every corner (run 14: 10 slew pins and 132.8 fF at a read data pin) | 20, f4bf526 |
-| LVS | clean | clean | 20, f4bf526 |
-| DRC | clean | clean (4,721 s) | 20, f4bf526 |
-| Signals on met1 to met4, met5 power only | | routed on met1 to met4, met5 carries the straps only | 20, f4bf526 |
-| Scan chains | 8, 7 on clk and 1 on pclk | 1,990 or 1,991 flops on each clk chain and 86 on pclk, each chain crossing each SRAM row once, long hops buffered; the shift simulation of the final netlist loses no bit | 20, f4bf526 |
+| Detailed route | no violation | none after the router (65 min at 8 threads, run 20, on run 18's global routes), the repair round (58 min) and the hold round (26 min); sign-off's routing check passes | 22, 0663398 |
+| Static IR drop per rail | <= 3% | 0.44% (7.8 mV), fed at both ends of every met5 strap | 22, 0663398 |
+| Utilization after routing | at most 70% (floorplan check) | 51.8% of the core in cells, taps and SRAMs | 22, 0663398 |
+| Power, bench workload at tt | | 171.0 mW (an estimate: SRAM power from the typical Liberty and 8 mW each) | 22, 0663398 |
+| Antennas | none | none (run 18: 3 nets into SRAM input pins) | 22, 0663398 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | met at every corner (run 14: 10 slew pins and 132.8 fF at a read data pin) | 22, 0663398 |
+| LVS | clean | clean | 22, 0663398 |
+| DRC | clean | clean (3,227 s) | 22, 0663398 |
+| Signals on met1 to met4, met5 power only | | routed on met1 to met4, met5 carries the straps only | 22, 0663398 |
+| Scan chains | 8, 7 on clk and 1 on pclk | 1,990 or 1,991 flops on each clk chain and 86 on pclk, each chain crossing each SRAM row once, long hops buffered; the shift simulation of the final netlist loses no bit | 22, 0663398 |
 | Starting utilization | 46% | 46% (core from cell and SRAM area) | 05, c5bfb9f |
 | Outline | 3:2, long edges north and south | die 3,089.36 x 2,061.76 um, frozen, and within the locked area and aspect ratio | 05, c5bfb9f |
 | Standard cells | 38,000 estimated, 76,000 planned (specification, section 3.1) | 76,266 at WINDOW_DEPTH 12; 76,336 with the admission change | 01, c5bfb9f; 15, c5d7a8c |
@@ -75,30 +78,28 @@ parasitics extracted by sign-off, unless the row says otherwise.
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
 | Bench, coverage, mutants on the patched RTL | as the base | 16 of 16 bench items, 99.73% lines, 99.09% branches, 27 of 30 and 20 of 20 mutants | sign-off function checks, 3654f25 |
-| Cells added or moved | <= 250 | 71 added (logic, 7 tap buffers, repair buffers and a diode), none moved, removed or resized, on run 20's final database; sign-off's frozen check passes | 21, c441650 |
-| Clock tree | unchanged, new flops on existing leaves | 3,535 clock nets in base and ECO; the two new flops on existing leaves (`clk_tree_0_3_3_0`, `clk_tree_0_3_7_1`) | 21, c441650 |
-| Scan chains | new flops in existing chains | both new flops in chain 1; the shift simulation of the ECO netlist loses no bit (14,021 flops) | 21, c441650 |
-| Equivalence, frozen placement, antenna, crossings, clocks, IR | pass | pass | 21, c441650 |
-| Setup and hold | as the base | setup -0.137 ns at ss on one endpoint, `u_window.state[10]` to the new register `read_ahead_reserve` (run 19: -0.28 ns); hold +0.049 ns at worst by the final stage's extraction | 21, c441650 |
-| Electrical | as the base | met at every corner (run 19: 21 slew pins and 3 load pins over) | 21, c441650 |
-| Routing, DRC, LVS | pass | pass (DRC 2,923 s); the whole run ends `SIGNOFF FAIL rmap_target_eco: 30 passed; failed: slack, record` (record: no eco_cells figure in runs/signoff.csv) | 21, c441650 |
-The whole sign-off run of run 20 (`signoff run` on the GDS of the make
-chain at f4bf526, with the antenna row taken out of signoff/pending; DRC
-took 4,721 s beside other runs) passes all 31 checks that apply, record
-included, and ends in `SIGNOFF PASS rmap_target`. A first run of the same
-command was stopped by the machine's memory limit after its IR drop check,
-while a second sign-off and the ECO layout ran beside it; its antenna check
-had passed and failed only the stale pending row. The project's own checks
-ran through `make signoff` after that first run, on the same layout: scan
-shift simulation, four-state check of the final netlist and floorplan check
-pass, and the clock check fails at ss as above. The record check found
-run 20's figures within 2% of run 18's in runs/signoff.csv, which a later
---record run then renewed with run 20's. Runs 20 and 21 give the tool's
-lines.
+| Cells added or moved | <= 250 | 70 added by sign-off's count (71 by the project's comparison: logic, tap buffers, repair buffers and a diode), none moved, removed or resized, on run 22's final database; sign-off's frozen check and eco_cells goal pass | 23, c441650 |
+| Clock tree | unchanged, new flops on existing leaves | 3,535 clock nets in base and ECO, no frozen clock_tree change; the two new flops on existing leaves (`clk_tree_0_3_3_0`, `clk_tree_0_3_7_1`); the base's clock misses at ss apply unchanged | 23, c441650 |
+| Scan chains | new flops in existing chains | both new flops in chain 1; the shift simulation of the ECO netlist loses no bit (14,021 flops) | 23, c441650 |
+| Equivalence, frozen placement, antenna, crossings, clocks, IR | pass | pass | 23, c441650 |
+| Setup and hold | as the base | setup +0.019 ns at ss, `u_window.state[10]` to the new register `read_ahead_reserve` (run 21: -0.137 ns); hold +0.045 ns at worst (ff) | 23, c441650 |
+| Electrical | as the base | met at every corner (run 19: 21 slew pins and 3 load pins over) | 23, c441650 |
+| Routing, DRC, LVS | pass | pass (DRC 3,516 s); the whole run, made with `--record`, ends `SIGNOFF PASS rmap_target_eco: 31 passed; not applicable: levels, faults, record` (record wrote the figures, eco_cells among them, and compared none) | 23, c441650 |
+The whole sign-off run of run 22 ran inside `make signoff` on the GDS of
+the make chain at 0663398 (DRC 3,227 s), passed all 31 checks that apply,
+record included (within 2% of run 20's figures in runs/signoff.csv), and
+ended in `SIGNOFF PASS rmap_target`; the own checks that followed in the
+same make (scan shift simulation, four-state check of the final netlist,
+clock check of that commit at every corner and mode, floorplan and
+utilization check) all passed, and the make ended with exit 0. The clock
+check of that commit is the one found wrong for SRAM clock pins (see open
+items). The ECO revision's whole run of run 23 was made with `--record`,
+so runs/signoff.csv now holds its figures with eco_cells. Runs 22 and 23
+give the tool's lines.
 
 A stage on the routed database that stops on DRT-1231 is run again with the
 named nets' wires removed (flow/run_again.sh), as seen on run 14's layout;
-no stage met that stop in runs 18 to 21.
+no stage met that stop in runs 18 to 23.
 
 ## RTL freeze
 
@@ -172,19 +173,27 @@ repeat exactly. A stage is rebuilt when the content of its inputs changes.
 Open items stand in signoff/pending with their figures, causes and the
 attempts made. In short:
 
-- The clock tree misses its insertion delay limit (3.945 ns against 3.8)
-  and its skew limit (0.713 ns against 0.7) at ss in run 20; tt and ff meet
-  both, and clock-pin slew at tt is met. The repair round's trim took out
-  474 balance delays, but the feed buffer that it gave one late clock gate
-  loaded the east quadrant's net, so every leaf below `clk_tree_2` came
-  about 0.2 ns later than the trim had measured; all of the 20 latest
-  leaves lie there. The next step is a feed on the gate's output side and a
-  second trim in the hold round on the extracted routes.
-- The ECO revision is listed in signoff/pending under `rmap_target_eco`
-  with its figures from run 21 (see the ECO table above).
-- The whole `make signoff` from a clean checkout, which rebuilds the chain
-  from synthesis (about eight hours at eight threads), has not been run on
-  this flow; run 20 took the chain from the detailed route on.
+- The clock tree misses its insertion delay limit (4.062 ns against 3.8)
+  and its skew limit (0.748 ns against 0.7) at ss in run 22, by the rising
+  edge at every sink; tt and ff meet both, and clock-pin slew at tt is met.
+  The registers alone meet both (3.796 ns, 0.482 ns); the late sinks are the
+  clock pins of the read-ahead SRAMs in the east quadrant. Through run 22
+  the repair round's trim and the project's clock check read each sink at
+  the midpoint of its early and late arrival, which at an SRAM clock pin
+  mixes in the falling edge and reads it 0.35 to 0.48 ns early, so those
+  pins kept their balance delays and the check passed them (run 22's
+  `make signoff` reported the clock check passed at 3.796 ns and 0.565 ns).
+  Both read the rising edge from commit 0a9cfd7; the changed check fails on
+  run 22's layout as it should. Run 24 takes the changed trim through the
+  chain.
+- The whole `make signoff` from a clean checkout has not been run to its
+  end. A clean clone at 0663398, built into an empty folder at eight
+  threads, reproduced the cached stage outputs from synthesis through the
+  detailed route bit for bit (the same SHA-256 for every database; the
+  detailed route's SPEF files differ only in their *DATE line), which are
+  the inputs of runs 22 and 24. It was stopped in its repair round once
+  commit 0a9cfd7 changed the trim; the rest of that chain, and its sign-off
+  runs, were not made.
 - The kit's `repair_antennas` crashed (signal 11) on the routed layout of
   run 18, so the repair round places its diodes by script, and the SRAM
   pins and the pins that diodes do not clear get buffers (run 20: 17 SRAM
@@ -197,7 +206,10 @@ attempts made. In short:
 - The Murphi models (`make model`) pass; zero-length writes without a reply,
   which the RTL gives an entry, are outside them.
 - The flow's own extraction uses the kit's rules and cut resistances at
-  every corner; in run 20 the final stage's figures equal sign-off's to the
-  picosecond (setup +0.026 ns at ss, hold +0.050 ns at ff).
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at 9928ab8,
-  with run 20's flow, in 772 s.
+  every corner; in run 22 the final stage's setup at ss (+0.165 ns) and
+  hold at ff (+0.045 ns) equal sign-off's to the picosecond, and its setup
+  at tt is 8 ps under sign-off's.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at af0eaa7
+  in 990 s (beside two flow runs); the later commits change the clock trim,
+  the clock check, the README, runs/ and signoff/pending, none of which CI
+  runs, and CI was not run again on them.
