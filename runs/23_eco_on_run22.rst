@@ -82,4 +82,17 @@ The ECO revision keeps the base's clock tree unchanged (sign-off's frozen
 clock_tree item and the project's comparison both find no change), so the
 base's clock rows of signoff/pending apply to it as well: by the rising
 edge the read-ahead SRAM clock pins come at up to 4.062 ns at ss (run 22).
-The project's clock check was not run on the ECO layout.
+The project's clock check of commit 0a9cfd7 (rising edge), run afterwards
+on the ECO layout with this run's sign-off parasitics (``make check-clock
+CLOCK_DB=build/rmap_target_eco/6_final.odb``, logs under
+build/rmap_target_eco), gives the base's figures with the two new sinks:
+
+::
+
+   check_clock: ss_100C_1v60 func clk     13951     16      3.314      4.062      3.609      0.748  u_pages.u_read_ahead_sram_2.u_macro/clk0
+   check_clock: FAIL ss_100C_1v60 func: clk insertion delay 4.062 ns over 3.8 ns at u_pages.u_read_ahead_sram_2.u_macro/clk0
+   check_clock: FAIL ss_100C_1v60 func: clk skew 0.748 ns over 0.7 ns
+   check_clock: PASSED tt_025C_1v80 func
+   check_clock: PASSED ff_n40C_1v95 func
+
+(shift gives the same figures at each corner).
