@@ -33,9 +33,14 @@ commit 0a9cfd7, and the clock rows stand in signoff/pending. The functional
 change (ECO) revision of run 23, laid on run 22's final database with 70
 cells added and none moved, ends in `SIGNOFF PASS rmap_target_eco: 31
 passed` (setup +0.019 ns at ss) and passes the project's ECO checks; it
-keeps the base's clock tree, so the base's clock rows apply to it too. A
-whole `make signoff` from a clean checkout has not been run to its end, and
-no release was made. The hand-off views of run 22 build with `make views`.
+keeps the base's clock tree, so the base's clock rows apply to it too.
+Run 24 (commit 0a9cfd7) took the corrected trim through the chain and
+reached 3.855 ns and 0.542 ns at ss on the flow's own extraction; its
+sign-off run had not finished when this was written. A whole `make
+signoff` from a clean checkout has not been run to its end, and no release
+was made. The build database of the working folder now holds run 24's
+layout; run 22's signed-off files are not committed (no layout file is)
+and rebuild from commit 0663398. The hand-off views of run 22 build with `make views`.
 
 ## Targets and results
 
@@ -184,8 +189,16 @@ attempts made. In short:
   pins kept their balance delays and the check passed them (run 22's
   `make signoff` reported the clock check passed at 3.796 ns and 0.565 ns).
   Both read the rising edge from commit 0a9cfd7; the changed check fails on
-  run 22's layout as it should. Run 24 takes the changed trim through the
-  chain.
+  run 22's layout as it should. Run 24 took the changed trim through the
+  chain: on the final stage's own extraction the skew meets its limit at
+  every corner (0.542 ns at ss) and the insertion delay misses by 55 ps
+  (3.855 ns at ss at `u_read_ahead_sram_1` clk0, whose leaf branch has no
+  balance delay left and hangs about 1 mm of wire below `clk_tree_2_0`).
+  Run 24's whole sign-off run was still running when this README was
+  written, so no sign-off figure of run 24 is given; the figures in the
+  tables are run 22's. The next step is a feed for those SRAM leaf buffers
+  from higher in the tree, or repeaters on the level-2 buffers' long child
+  wires.
 - The whole `make signoff` from a clean checkout has not been run to its
   end. A clean clone at 0663398, built into an empty folder at eight
   threads, reproduced the cached stage outputs from synthesis through the
