@@ -106,8 +106,19 @@ for the structural reason given above.
 Sign-off
 --------
 
-``make signoff-base`` went on to the whole sign-off run on this GDS; it was
-still running when this record was written (it had passed lock, design,
-size, structure and bench), so its verdict and figures, and the own checks
-that follow it in the make, are not part of this record. runs.csv gives
-the final stage's figures for this run.
+``make signoff-base`` went on to the whole sign-off run on this GDS. It was
+still running when this record was written: 26 checks had passed, among
+them slack (42 of 42 items), electrical (19 of 19), antenna, clocks, IR and
+equivalence, while routing, LVS, DRC, goals and record had not ended:
+
+::
+
+   PASS  antenna      1 of 1 items passed, 302 s
+   PASS  electrical   19 of 19 items passed, 736 s
+   PASS  slack        42 of 42 items passed, 745 s
+   PASS  ir           2 of 2 items passed, 1034 s
+   PASS  clocks       16 of 16 items passed, 1080 s
+
+So its verdict, its figures and the own checks that follow it in the make
+are not part of this record. runs.csv gives the final stage's figures for
+this run.

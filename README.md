@@ -195,8 +195,9 @@ attempts made. In short:
   (3.855 ns at ss at `u_read_ahead_sram_1` clk0, whose leaf branch has no
   balance delay left and hangs about 1 mm of wire below `clk_tree_2_0`).
   Run 24's whole sign-off run was still running when this README was
-  written, so no sign-off figure of run 24 is given; the figures in the
-  tables are run 22's. The next step is a feed for those SRAM leaf buffers
+  written (26 checks passed, slack, electrical and antenna among them;
+  routing, LVS, DRC and record not ended), so no sign-off figure of run 24
+  is given; the figures in the tables are run 22's. The next step is a feed for those SRAM leaf buffers
   from higher in the tree, or repeaters on the level-2 buffers' long child
   wires.
 - The whole `make signoff` from a clean checkout has not been run to its
@@ -222,7 +223,6 @@ attempts made. In short:
   every corner; in run 22 the final stage's setup at ss (+0.165 ns) and
   hold at ff (+0.045 ns) equal sign-off's to the picosecond, and its setup
   at tt is 8 ps under sign-off's.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at af0eaa7
-  in 990 s (beside two flow runs); the later commits change the clock trim,
-  the clock check, the README, runs/ and signoff/pending, none of which CI
-  runs, and CI was not run again on them.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at e86dc4b
+  in 941 s, beside run 24's sign-off run; the later commits change only the
+  README and runs/.
