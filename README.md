@@ -17,8 +17,9 @@ north, the read-ahead row in the south, and the logic in the central region
 between them, with the SpaceFibre pins on the west edge and the AXI4 pins on
 the east edge. The grey lines are the met5 supply straps.
 
-**Both revisions pass sign-off; the base revision's closure stays open on
-the clock tree.** The base revision of run 22 (the RTL of run 15, flow at
+**Both revisions pass `signoff run`; both miss the block's clock limits at
+ss by the project's clock check (they share one tree), so neither is
+closed.** The base revision of run 22 (the RTL of run 15, flow at
 commit 0663398) went through `make signoff` from the cached detailed route:
 the repair round with the clock trim, the hold round, the final stage, the
 GDS and the whole sign-off run, which ends in `SIGNOFF PASS rmap_target: 31
