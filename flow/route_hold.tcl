@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow_dir route_common.tcl]
 source [file join $flow_dir route_antennas.tcl]
+source [file join $flow_dir clock_settings.tcl]
+source [file join $flow_dir clock_trim.tcl]
+source [file join $flow_dir clock_feed.tcl]
 load_stage $::env(INPUT)
 set started [clock seconds]
 
@@ -24,7 +27,7 @@ read_corner_spefs [file rootname $::env(INPUT)]
 report_routed_timing 5_3_before_hold.txt before
 
 # ------------------------------------------------------------------------------
-# Hold
+# Clock and hold
 # ------------------------------------------------------------------------------
 
 # The repair round repairs hold on estimates for the clock nets that its
@@ -58,79 +61,50 @@ proc instance_nets {} {
     }
     return $found
 }
-set before [instance_nets]
 
-unset_case_analysis [get_ports {scan_in[*]}]
-global_route -start_incremental
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_buffer_removal
-set_case_analysis 0 [get_ports {scan_in[*]}]
-
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-check_placement -verbose
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-set changed {}
-dict for {name state} [instance_nets] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    foreach net [lindex $state 1] { dict set changed $net 1 }
-    if {[dict exists $before $name]} {
-        foreach net [lindex [dict get $before $name] 1] { dict set changed $net 1 }
-    }
-}
-foreach name [concat [dict keys $changed] [lmap net [trunk_nets] { $net getName }]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-utl::report "route_hold: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets routed again"
-global_route -end_incremental
-global_connect
-route_detailed 5_3_route_drc.rpt
-
-# ------------------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------------------
-
-# In run 20 the diode rounds left three flop data pins (a1_end) at met3
-# ratios of up to 2.2 times the limit after four diodes each, so each pin
-# still over the ratio gets a buffer beside it, as an SRAM pin does in the
-# repair round. A clock pin gets a diode.
+# The first hold round repairs on estimates for every net that the clock
+# pass changed; on run 24's trial of the pass that left -0.033 ns at ff and
+# -0.002 ns at tt once routed. So the stage is written and extracted after
+# each round, and a second round repairs hold on that extraction where any
+# corner is within 0.02 ns of a miss.
 set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [antenna_violations]
-    utl::report "route_hold: round $round, [dict size $violations] nets over the antenna ratio"
-    if {![dict size $violations]} break
-    global_route -start_incremental
-    set added {}
-    set nets [trunk_nets]
-    dict for {name pins} $violations {
-        set net [$block findNet $name]
-        lappend nets $net
-        foreach pin $pins {
-            set cut [string last / $pin]
-            set iterm [[$block findInst [string range $pin 0 $cut-1]] findITerm [string range $pin $cut+1 end]]
-            if {[$net getSigType] eq "CLOCK"} {
-                set diode [odb::dbInst_create $block $diode_master antenna_hold${round}_[llength $added]]
-                [$diode findITerm DIODE] connect $net
-                $diode setLocation {*}[diode_point $iterm]
-                $diode setPlacementStatus PLACED
-                lappend added $diode
-                continue
-            }
-            set buffer [buffer_macro_pin $iterm hold$round]
-            lappend added $buffer
-            lappend nets [[$buffer findITerm X] getNet]
-        }
+for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
+    if {$hold_round > 1} {
+        estimate_parasitics -placement
+        read_corner_spefs [file rootname $::env(OUTPUT)]
+        set worst_hold [tcl::mathfunc::min {*}[lmap corner [dict keys $::corner_rules] { sta::worst_slack -corner $corner -min }]]
+        if {$worst_hold >= 0.02} break
+        utl::report [format "route_hold: hold round %d, worst hold %.3f ns on the extraction" $hold_round $worst_hold]
     }
+    set before [instance_nets]
+
+    if {$hold_round == 1} {
+        # Second clock pass (flow/clock_feed.tcl) on the repair round's
+        # extraction. It comes after the instances are listed, so that the
+        # feed buffers are legalized with the hold buffers and their nets
+        # routed again.
+        report_latencies "before" [rising_latencies]
+        set ::clock_feed_count [next_feed_number]
+        trim_clock_delays $second_trim_high $trim_low
+        remove_idle_feeds
+        estimate_parasitics -placement
+        read_corner_spefs [file rootname $::env(INPUT)]
+        set latency [rising_latencies]
+        report_latencies "after the trim" $latency
+        feed_late_leaves $latency $second_trim_high
+        estimate_parasitics -placement
+        read_corner_spefs [file rootname $::env(INPUT)]
+        report_latencies "after the leaf feeds (new nets estimated)" [rising_latencies]
+    }
+
+    unset_case_analysis [get_ports {scan_in[*]}]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_buffer_removal
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -138,22 +112,82 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_placement
     check_placement -verbose
     foreach inst $locked { $inst setPlacementStatus PLACED }
-    global_connect
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+
+    set changed {}
+    dict for {name state} [instance_nets] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        foreach net [lindex $state 1] { dict set changed $net 1 }
+        if {[dict exists $before $name]} {
+            foreach net [lindex [dict get $before $name] 1] { dict set changed $net 1 }
+        }
     }
+    foreach name [concat [dict keys $changed] [lmap net [trunk_nets] { $net getName }]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    utl::report "route_hold: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added (net of removed balance delays), [dict size $changed] nets routed again"
     global_route -end_incremental
+    global_connect
     route_detailed 5_3_route_drc.rpt
-}
-report_to 5_3_antennas.txt {
-    check_antennas -verbose
+
+    # In run 20 the diode rounds left three flop data pins (a1_end) at met3
+    # ratios of up to 2.2 times the limit after four diodes each, so each pin
+    # still over the ratio gets a buffer beside it, as an SRAM pin does in the
+    # repair round. A clock pin gets a diode.
+    for {set round 1} {$round <= 3} {incr round} {
+        set violations [antenna_violations]
+        utl::report "route_hold: hold round $hold_round, antenna round $round, [dict size $violations] nets over the antenna ratio"
+        if {![dict size $violations]} break
+        global_route -start_incremental
+        set added {}
+        set nets [trunk_nets]
+        dict for {name pins} $violations {
+            set net [$block findNet $name]
+            lappend nets $net
+            foreach pin $pins {
+                set cut [string last / $pin]
+                set iterm [[$block findInst [string range $pin 0 $cut-1]] findITerm [string range $pin $cut+1 end]]
+                if {[$net getSigType] eq "CLOCK"} {
+                    set diode [odb::dbInst_create $block $diode_master antenna_hold${hold_round}_${round}_[llength $added]]
+                    [$diode findITerm DIODE] connect $net
+                    $diode setLocation {*}[diode_point $iterm]
+                    $diode setPlacementStatus PLACED
+                    lappend added $diode
+                    continue
+                }
+                set buffer [buffer_macro_pin $iterm hold${hold_round}_$round]
+                lappend added $buffer
+                lappend nets [[$buffer findITerm X] getNet]
+            }
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        check_placement -verbose
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        global_connect
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        route_detailed 5_3_route_drc.rpt
+    }
+    report_to 5_3_antennas.txt {
+        check_antennas -verbose
+    }
+
+    write_stage $::env(OUTPUT)
+    extract_corners [file rootname $::env(OUTPUT)]
 }
 
 # ------------------------------------------------------------------------------
 # Checkpoint and reports
 # ------------------------------------------------------------------------------
 
-write_stage $::env(OUTPUT)
-extract_corners [file rootname $::env(OUTPUT)]
 report_routed_timing 5_3_route_hold.txt after
 utl::report "route_hold: [check_antennas] nets over the antenna ratio, [expr {([clock seconds] - $started) / 60}] min"
