@@ -106,19 +106,32 @@ for the structural reason given above.
 Sign-off
 --------
 
-``make signoff-base`` went on to the whole sign-off run on this GDS. It was
-still running when this record was written: 26 checks had passed, among
-them slack (42 of 42 items), electrical (19 of 19), antenna, clocks, IR and
-equivalence, while routing, LVS, DRC, goals and record had not ended:
+``make signoff-base`` went on to the whole sign-off run on this GDS. The
+session stopped before it ended; it was run again from the same stages
+(nothing rebuilt, ``PASS rebuilt``) at the next session, and ended:
 
 ::
 
-   PASS  antenna      1 of 1 items passed, 302 s
-   PASS  electrical   19 of 19 items passed, 736 s
-   PASS  slack        42 of 42 items passed, 745 s
-   PASS  ir           2 of 2 items passed, 1034 s
-   PASS  clocks       16 of 16 items passed, 1080 s
+   PASS  slack        42 of 42 items passed, 695 s
+   PASS  clocks       16 of 16 items passed, 1053 s
+   PASS  routing      6 of 6 items passed, 1285 s
+   PASS  lvs          10 of 10 items passed, 1847 s
+   PASS  drc          3 of 3 items passed, 3109 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... setup_slack_ns=0.15656 hold_slack_ns=0.037162 ... power_mw=171.35 ...
+   SIGNOFF PASS rmap_target: 31 passed; not applicable: frozen, levels, faults
 
-So its verdict, its figures and the own checks that follow it in the make
-are not part of this record. runs.csv gives the final stage's figures for
-this run.
+IR drop 0.44% (7.85 mV). Sign-off's parasitics of the three corners have the
+same size as the final stage's own SPEFs, and its ss SPEF is the one the
+clock check above was run on by hand, so the clock figures of this run
+stand on sign-off's parasitics too: 3.855 ns over the 3.8 ns limit at ss,
+skew 0.542 ns.
+
+Of the project's own checks that follow in the same make, scan-sim passed
+(``scan_sim: PASSED 8 chains, 14019 flops``). The make was then stopped on
+purpose: its next check depends on the final database, whose hold-round
+inputs had just changed (commit b93d827), so it had begun to rebuild the
+hold round. xcheck-final, check-clock and check-utilization were therefore
+not run in this make on run 24's layout; the clock check's figures are the
+hand run above. Run 24's stages and sign-off folder were kept aside for
+comparison.

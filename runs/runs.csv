@@ -24,4 +24,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 21_eco_on_run20,c441650,eco,-0.137,,0.049,,,,ECO layout on run 20 final: 71 cells added and none moved; electrical antenna frozen equiv pass; setup -0.137 ns on the new register
 22_gate_feed_beside_driver,0663398,final,0.165,0.00,0.045,0,0,951161,gate feed buffer placed beside its driver; repair round from run 20 detailed route; SIGNOFF PASS (31 checks) in make signoff; clock at ss by the rising edge 4.062 ns and 0.748 ns (missed; the check of that commit read 3.796 and 0.565 by the midpoint)
 23_eco_on_run22,c441650,eco,0.019,,0.045,,0,,ECO layout on run 22 final: 70 cells added (sign-off) and none moved; SIGNOFF PASS rmap_target_eco (31 checks) with --record; base clock rows apply (same tree)
-24_trim_by_rising_edge,0a9cfd7,final,0.157,0.00,0.043,0,,,clock trim and check by the rising edge: 273 delays trimmed; flow extraction: clock at ss 3.855 ns (missed by 55 ps) and skew 0.542 ns; sign-off run not finished when recorded
+24_trim_by_rising_edge,0a9cfd7,final,0.157,0.00,0.037,0,0,951970,clock trim and check by the rising edge: 273 delays trimmed; SIGNOFF PASS (31 checks); clock at ss 3.855 ns (missed by 55 ps) and skew 0.542 ns on the final extraction (same as sign-off's)
