@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow_dir route_common.tcl]
+source [file join $flow_dir route_check.tcl]
 load_stage $::env(INPUT)
 
 # ------------------------------------------------------------------------------
@@ -27,6 +28,7 @@ global_route -end_incremental
 route_detailed 6_trunks_drc.rpt
 puts "final: [llength $trunks] nets under a non-default rule routed again: [join [lmap net $trunks { $net getName }]]"
 utl::report "final: [check_antennas] nets over the antenna ratio"
+require_routed final
 
 # ------------------------------------------------------------------------------
 # Fill

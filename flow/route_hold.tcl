@@ -9,6 +9,7 @@ source [file join $flow_dir route_antennas.tcl]
 source [file join $flow_dir clock_settings.tcl]
 source [file join $flow_dir clock_trim.tcl]
 source [file join $flow_dir clock_feed.tcl]
+source [file join $flow_dir route_check.tcl]
 load_stage $::env(INPUT)
 set started [clock seconds]
 
@@ -78,11 +79,15 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
     }
     set before [instance_nets]
 
+    unset_case_analysis [get_ports {scan_in[*]}]
+    global_route -start_incremental
+
     if {$hold_round == 1} {
         # Second clock pass (flow/clock_feed.tcl) on the repair round's
         # extraction. It comes after the instances are listed, so that the
-        # feed buffers are legalized with the hold buffers and their nets
-        # routed again.
+        # feed buffers are legalized with the hold buffers, and inside the
+        # incremental global route, so that the router sees the new nets
+        # (run 25 made a gate feed before it, and its net was never routed).
         report_latencies "before" [rising_latencies]
         set ::clock_feed_count [next_feed_number]
         trim_clock_delays $second_trim_high $trim_low
@@ -97,8 +102,6 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
         report_latencies "after the leaf feeds (new nets estimated)" [rising_latencies]
     }
 
-    unset_case_analysis [get_ports {scan_in[*]}]
-    global_route -start_incremental
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_buffer_removal
     set_case_analysis 0 [get_ports {scan_in[*]}]
 
@@ -181,6 +184,7 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
         check_antennas -verbose
     }
 
+    require_routed route_hold
     write_stage $::env(OUTPUT)
     extract_corners [file rootname $::env(OUTPUT)]
 }

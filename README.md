@@ -158,7 +158,7 @@ PDK is found through `$PDK_ROOT` and the flow's platform files through
 | `make test` | the CI test: sign-off of lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs the Murphi models of the transaction window (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `route_repair`, `route_hold`, `final`, `gds` | the flow stages, each saved as a database under build/rmap_target; `route_repair` trims the clock branches and repairs on the routed parasitics, `route_hold` repairs hold again on the extracted routes and clears the last antenna pins |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `route_repair`, `route_hold`, `final`, `gds` | the flow stages, each saved as a database under build/rmap_target; `route_repair` trims the clock branches and repairs on the routed parasitics, `route_hold` makes a second clock pass on the repair round's extraction (trim, and a feed for far late leaves), repairs hold on the extracted routes (a second time where a corner is within 0.02 ns) and clears the last antenna pins |
 | `make views` | the hand-off views from the final database: GDS, LEF abstract, Liberty at ss, tt and ff (one session per corner), netlist, SPEF at each corner and SDC for each mode, under build/rmap_target/views |
 | `make feed-points` | writes the static-drop feed points from the floorplan database, which sign-off compares with signoff/rmap_target.feeds.toml |
 | `make scan-sim`, `make check-clock` | the scan shift simulation of the final netlist and the clock tree measure at every corner and mode |
