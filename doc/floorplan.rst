@@ -319,6 +319,36 @@ parasitics of the routed layout, against 3.94 ns and 1.07 ns on global
 routes without the corner's wire spread and 4.16 ns and 1.12 ns with it.
 The figures of run 14 once routed are in its run record.
 
+6.4 Changes on the routed layout
+--------------------------------
+
+The tree stage balances on global routes; the routed layout then makes some
+branches later than their estimate, and the padded branches the latest.
+Two passes therefore change the tree on the routed database, each on the
+flow's own extraction, whose clock figures equal sign-off's on these
+layouts (run 24).
+
+- The repair round's trim (flow/clock_trim.tcl) removes each balance delay
+  whose branch is later than 3.65 ns at ss, from the root down, while the
+  branch's earliest sink stays at or above 3.15 ns, and gives a late clock
+  gate a clkbuf_16 of its own beside its driver, on the driver's input
+  net. It reads each sink by the rising edge (from run 24).
+- The hold round's second pass (flow/clock_feed.tcl) trims again above
+  3.7 ns on the repair round's extraction, and splits a driver whose late
+  leaves stand at least 300 um from it: the far leaves move to a clkbuf_16
+  beside the driver, one such feed on each net.
+
+Runs 24 and 25 showed the limit of these edits on a routed layout. Taking
+out the clkbuf_1 in front of an SRAM leaf left that leaf at the end of a
+600 um wire with a 0.56 ns input edge, so the leaf itself grew slower
+(0.41 ns for one pin): run 24's SRAM clock pins read 3.855 ns. Splitting
+their driver brought them to 3.592 ns in run 25, but a net that gains a pin
+is routed again into a full layout and comes back longer (the net above
+the split SRAM driver 0.250 to 0.261 pF, the split driver's own net
+0.290 to 0.304 pF with two fewer leaves), so the driver's other leaves came
+later (3.80 to 3.846 ns). Where a branch needs more than a trim, the change
+belongs in the tree stage, where the routes are made once.
+
 7 Scan chains
 =============
 
