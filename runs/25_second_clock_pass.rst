@@ -125,6 +125,28 @@ that are routed again. The next step is to keep the routes of the nets
 above a split and join only the new pin, or to build the split into the
 tree stage, where the routes are made once.
 
+Trial: keep the routes of the nets above a split
+------------------------------------------------
+
+A copy of the hold round (uncommitted, four threads, on run 24's
+repair-round database, with this run's clock pass) kept the wires of the
+three nets that only gained a feed input (``clk_tree_0_3_net``,
+``clk_tree_2_net``, ``clk_tree_2_0_net``). The router joined each new pin to
+the standing wire (the ss SPEF of ``clk_tree_2_0_net`` ties ``clk_feed_3/A``
+to an existing node through one 9.3 ohm via), and that net read 0.241 pF.
+But the split drivers' own nets and the feeds' nets are routed anew, and
+came back long as before (``clk_tree_2_0_0_net`` 0.305 pF, ``clk_feed_2_net``
+0.186 pF against 0.152 in run 25):
+
+::
+
+   check_clock: ss_100C_1v60 func clk 13949 16  3.206  3.824  3.574  0.618  ra_read_data[47]$_DFF_P_/CLK
+   oldest_reply_port[0] 3.816 ns, u_read_ahead_sram_1 clk0 3.563 ns
+
+This trial also made the gate feed before the incremental route, so the
+gate's branch read as an ideal wire; its figure for the gated registers is
+not counted.
+
 Sign-off (stopped)
 ------------------
 
