@@ -10,66 +10,63 @@ level in sky130 (sky130_fd_sc_hd) at 75 MHz with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD Tcl flow under make.
 
-![Routed design](runs/img/22_routed.png)
+![Routed design](runs/img/26_routed.png)
 
-The picture shows the routed design of run 22: the staging SRAM row in the
-north, the read-ahead row in the south, and the logic in the central region
-between them, with the SpaceFibre pins on the west edge and the AXI4 pins on
-the east edge. The grey lines are the met5 supply straps.
+The picture shows the routed base design of run 26: the staging SRAM row in
+the north, the read-ahead row in the south, and the logic in the central
+region between them, with the SpaceFibre pins on the west edge and the AXI4
+pins on the east edge. The grey lines are the met5 supply straps.
 
-**Both revisions pass `signoff run`; both miss the block's clock limits at
-ss by the project's clock check (they share one tree), so neither is
-closed.** The base revision of run 22 (the RTL of run 15, flow at
-commit 0663398) went through `make signoff` from the cached detailed route:
-the repair round with the clock trim, the hold round, the final stage, the
-GDS and the whole sign-off run, which ends in `SIGNOFF PASS rmap_target: 31
-passed` (setup +0.165 ns at ss, hold +0.045 ns at worst, no antenna net, DRC
-and LVS clean), and the project's own checks, which all passed in that make.
-A query made afterwards found that the project's clock check read the SRAM
-clock pins at the midpoint of their rising and falling arrivals; by the
-rising edge the read-ahead SRAMs' clock pins come at up to 4.062 ns at ss
-(limit 3.8) and the skew over every sink is 0.748 ns (limit 0.7), while the
-registers alone meet both. The check and the trim read the rising edge from
-commit 0a9cfd7, and the clock rows stand in signoff/pending. The functional
-change (ECO) revision of run 23, laid on run 22's final database with 70
-cells added and none moved, ends in `SIGNOFF PASS rmap_target_eco: 31
-passed` (setup +0.019 ns at ss) and passes the project's ECO checks; it
-keeps the base's clock tree, so the base's clock rows apply to it too.
-Run 24 (commit 0a9cfd7) took the corrected trim through the chain and
-reached 3.855 ns and 0.542 ns at ss on the flow's own extraction; its
-sign-off run had not finished when this was written. A whole `make
-signoff` from a clean checkout has not been run to its end, and no release
-was made. The build database of the working folder now holds run 24's
-layout; run 22's signed-off files are not committed (no layout file is)
-and rebuild from commit 0663398. The hand-off views of run 22 build with `make views`.
+**Both revisions pass `signoff run`; both miss the block's clock
+insertion-delay limit at ss by the project's clock check (they share one
+tree), so neither is closed.** The base revision of run 26 (the RTL of run
+15, flow at commit 3b6eff2) went through `make signoff` from the cached
+repair round: the hold round with its second clock pass, the final stage,
+the GDS and the whole sign-off run, which ends in `SIGNOFF PASS
+rmap_target: 31 passed` (setup +0.134 ns at ss, hold +0.028 ns at worst, no
+antenna net, DRC and LVS clean). In the same make every own check passed
+except the clock check at ss: the latest sink, behind the clock gate
+`u_regs.gen_range[6].gen_field[0]`, comes at 3.837 ns against 3.8 ns, while
+skew (0.525 ns) and the tt and ff corners meet their limits. The
+functional change (ECO) revision of run 23, laid on run 22's final database
+with 70 cells added and none moved, ends in `SIGNOFF PASS rmap_target_eco:
+31 passed` (setup +0.019 ns at ss) and passes the project's ECO checks; it
+keeps the base's clock tree, so the base's clock item applies to it too.
+The same make laid the ECO again on run 26's final database; that run had
+not ended when this was written.
+A clean clone, building into a folder that began empty, reproduced every
+stage through run 26's final database bit for bit (its GDS differs only in
+the stream's date fields); its own `make signoff` had not ended when this
+was written. No release was made with `--release`, since the clock item is
+open.
 
 ## Targets and results
 
 Each figure names the run (runs/) and the commit that made it. Figures of
-run 22 come from the whole sign-off run in `make signoff` on its GDS (flow
-at 0663398), with parasitics extracted by sign-off, unless the row says
-otherwise.
+run 26 come from the whole sign-off run and the own checks in `make
+signoff` on its GDS (flow at 3b6eff2), with parasitics extracted by
+sign-off, unless the row says otherwise.
 
 ### Base revision
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock setup at ss_100C_1v60, func | WNS >= 0 at 13.333 ns | +0.165 ns at ss, `u_window.state[10]` to the enable of `u_window.gen_entry[9].u_payload_gate.u_gate`; tt +2.90 ns, ff +3.91 ns; shift met at every corner (run 20: +0.026 ns) | 22, 0663398 |
-| Hold, func and shift | WNS >= 0 | +0.045 ns at worst (ff, a scan input), +0.065 ns at tt, +0.184 ns at ss, after the hold round's 11 buffers (run 20: +0.050 ns) | 22, 0663398 |
-| Clock insertion delay at ss | <= 3.8 ns | 4.062 ns by the rising edge at `u_read_ahead_sram_2` clk0 on sign-off's parasitics, missed; registers 3.796 ns (run 20: 3.945 ns read at the midpoint, which understates SRAM clock pins) | 22, 0663398; check 0a9cfd7 |
-| Clock skew at ss, tt, ff | <= 0.7 ns, SRAM clock pins included | 0.748 ns at ss (missed), 0.416 ns at tt, 0.262 ns at ff by the rising edge on sign-off's parasitics; registers alone 0.482 ns at ss | 22, 0663398; check 0a9cfd7 |
-| Clock-pin slew at tt | <= 150 ps | 126 ps at worst (`range_base[243]`), met (run 14: 451 ps, 600 pins over) | 22, 0663398 |
+| Core clock setup at ss_100C_1v60, func | WNS >= 0 at 13.333 ns | +0.134 ns at ss, `u_window.state[10]` to the enable of `u_window.gen_entry[9].u_payload_gate.u_gate`; tt +3.41 ns, ff +4.28 ns; shift met at every corner (run 22: +0.165 ns) | 26, 3b6eff2 |
+| Hold, func and shift | WNS >= 0 | +0.028 ns at worst (ff, `u_window.gen_entry[8].reply_q` to a scan input), +0.087 ns at tt, +0.326 ns at ss, after the hold round's 93 buffers (run 22: +0.045 ns) | 26, 3b6eff2 |
+| Clock insertion delay at ss | <= 3.8 ns | 3.837 ns at `range_base[243]`, behind the clock gate `u_regs.gen_range[6].gen_field[0]`, on sign-off's parasitics, missed by 37 ps; read-ahead SRAM clock pins 3.52 to 3.59 ns; tt 2.145 ns, ff 1.406 ns (run 22: 4.062 ns at an SRAM clock pin) | 26, 3b6eff2 |
+| Clock skew at ss, tt, ff | <= 0.7 ns, SRAM clock pins included | 0.525 ns at ss, 0.308 ns at tt, 0.194 ns at ff by the rising edge on sign-off's parasitics, met (run 22: 0.748 ns at ss) | 26, 3b6eff2 |
+| Clock-pin slew at tt | <= 150 ps | 127 ps at worst (`range_base[243]`), met (run 14: 451 ps, 600 pins over) | 26, 3b6eff2 |
 | Global route overflow | 0 | 0 | 18, 9a5a1d8 |
-| Detailed route | no violation | none after the router (65 min at 8 threads, run 20, on run 18's global routes), the repair round (58 min) and the hold round (26 min); sign-off's routing check passes | 22, 0663398 |
-| Static IR drop per rail | <= 3% | 0.44% (7.8 mV), fed at both ends of every met5 strap | 22, 0663398 |
-| Utilization after routing | at most 70% (floorplan check) | 51.8% of the core in cells, taps and SRAMs | 22, 0663398 |
-| Power, bench workload at tt | | 171.0 mW (an estimate: SRAM power from the typical Liberty and 8 mW each) | 22, 0663398 |
-| Antennas | none | none (run 18: 3 nets into SRAM input pins) | 22, 0663398 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | met at every corner (run 14: 10 slew pins and 132.8 fF at a read data pin) | 22, 0663398 |
-| LVS | clean | clean | 22, 0663398 |
-| DRC | clean | clean (3,227 s) | 22, 0663398 |
-| Signals on met1 to met4, met5 power only | | routed on met1 to met4, met5 carries the straps only | 22, 0663398 |
-| Scan chains | 8, 7 on clk and 1 on pclk | 1,990 or 1,991 flops on each clk chain and 86 on pclk, each chain crossing each SRAM row once, long hops buffered; the shift simulation of the final netlist loses no bit | 22, 0663398 |
+| Detailed route | no violation | none after the router (65 min at 8 threads, run 20, on run 18's global routes), the repair round (81 min, run 24) and the hold round (30 min); sign-off's routing check passes, and no connected net is left without a wire | 26, 3b6eff2 |
+| Static IR drop per rail | <= 3% | 0.44% (7.8 mV), fed at both ends of every met5 strap | 26, 3b6eff2 |
+| Utilization after routing | at most 70% (floorplan check) | 51.8% of the core in cells, taps and SRAMs | 26, 3b6eff2 |
+| Power, bench workload at tt | | 171.3 mW (an estimate: SRAM power from the typical Liberty and 8 mW each) | 26, 3b6eff2 |
+| Antennas | none | none (run 18: 3 nets into SRAM input pins) | 26, 3b6eff2 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | met at every corner (run 14: 10 slew pins and 132.8 fF at a read data pin) | 26, 3b6eff2 |
+| LVS | clean | clean | 26, 3b6eff2 |
+| DRC | clean | clean (3,147 s) | 26, 3b6eff2 |
+| Signals on met1 to met4, met5 power only | | routed on met1 to met4, met5 carries the straps only | 26, 3b6eff2 |
+| Scan chains | 8, 7 on clk and 1 on pclk | 1,990 or 1,991 flops on each clk chain and 86 on pclk, each chain crossing each SRAM row once, long hops buffered; the shift simulation of the final netlist loses no bit (14,019 flops) | 26, 3b6eff2 |
 | Starting utilization | 46% | 46% (core from cell and SRAM area) | 05, c5bfb9f |
 | Outline | 3:2, long edges north and south | die 3,089.36 x 2,061.76 um, frozen, and within the locked area and aspect ratio | 05, c5bfb9f |
 | Standard cells | 38,000 estimated, 76,000 planned (specification, section 3.1) | 76,266 at WINDOW_DEPTH 12; 76,336 with the admission change | 01, c5bfb9f; 15, c5d7a8c |
@@ -91,21 +88,21 @@ otherwise.
 | Setup and hold | as the base | setup +0.019 ns at ss, `u_window.state[10]` to the new register `read_ahead_reserve` (run 21: -0.137 ns); hold +0.045 ns at worst (ff) | 23, c441650 |
 | Electrical | as the base | met at every corner (run 19: 21 slew pins and 3 load pins over) | 23, c441650 |
 | Routing, DRC, LVS | pass | pass (DRC 3,516 s); the whole run, made with `--record`, ends `SIGNOFF PASS rmap_target_eco: 31 passed; not applicable: levels, faults, record` (record wrote the figures, eco_cells among them, and compared none) | 23, c441650 |
-The whole sign-off run of run 22 ran inside `make signoff` on the GDS of
-the make chain at 0663398 (DRC 3,227 s), passed all 31 checks that apply,
-record included (within 2% of run 20's figures in runs/signoff.csv), and
-ended in `SIGNOFF PASS rmap_target`; the own checks that followed in the
-same make (scan shift simulation, four-state check of the final netlist,
-clock check of that commit at every corner and mode, floorplan and
-utilization check) all passed, and the make ended with exit 0. The clock
-check of that commit is the one found wrong for SRAM clock pins (see open
-items). The ECO revision's whole run of run 23 was made with `--record`,
-so runs/signoff.csv now holds its figures with eco_cells. Runs 22 and 23
-give the tool's lines.
+The whole sign-off run of run 26 ran inside `make signoff` on the GDS of
+the make chain at 3b6eff2 (DRC 3,147 s), passed all 31 checks that apply,
+record included (against runs/signoff.csv), and ended in `SIGNOFF PASS
+rmap_target`; of the own checks that followed in the same make, the scan
+shift simulation, the four-state check of the final netlist and the
+floorplan and utilization check passed, and the clock check passed at tt
+and ff and failed at ss in both modes on the insertion delay (3.837 ns).
+Run 26 gives the tool's lines. Run 25, with the same clock edits, failed
+sign-off's parasitics check on a net that the hold round had left unrouted
+(`clk_feed_1_net`); the hold round and the final stage now stop on any
+connected net without a wire, a check seen to fail on run 25's database.
 
 A stage on the routed database that stops on DRT-1231 is run again with the
 named nets' wires removed (flow/run_again.sh), as seen on run 14's layout;
-no stage met that stop in runs 18 to 23.
+no stage met that stop in runs 18 to 26.
 
 ## RTL freeze
 
@@ -179,36 +176,31 @@ repeat exactly. A stage is rebuilt when the content of its inputs changes.
 Open items stand in signoff/pending with their figures, causes and the
 attempts made. In short:
 
-- The clock tree misses its insertion delay limit (4.062 ns against 3.8)
-  and its skew limit (0.748 ns against 0.7) at ss in run 22, by the rising
-  edge at every sink; tt and ff meet both, and clock-pin slew at tt is met.
-  The registers alone meet both (3.796 ns, 0.482 ns); the late sinks are the
-  clock pins of the read-ahead SRAMs in the east quadrant. Through run 22
-  the repair round's trim and the project's clock check read each sink at
-  the midpoint of its early and late arrival, which at an SRAM clock pin
-  mixes in the falling edge and reads it 0.35 to 0.48 ns early, so those
-  pins kept their balance delays and the check passed them (run 22's
-  `make signoff` reported the clock check passed at 3.796 ns and 0.565 ns).
-  Both read the rising edge from commit 0a9cfd7; the changed check fails on
-  run 22's layout as it should. Run 24 took the changed trim through the
-  chain: on the final stage's own extraction the skew meets its limit at
-  every corner (0.542 ns at ss) and the insertion delay misses by 55 ps
-  (3.855 ns at ss at `u_read_ahead_sram_1` clk0, whose leaf branch has no
-  balance delay left and hangs about 1 mm of wire below `clk_tree_2_0`).
-  Run 24's whole sign-off run was still running when this README was
-  written (26 checks passed, slack, electrical and antenna among them;
-  routing, LVS, DRC and record not ended), so no sign-off figure of run 24
-  is given; the figures in the tables are run 22's. The next step is a feed for those SRAM leaf buffers
-  from higher in the tree, or repeaters on the level-2 buffers' long child
-  wires.
+- The clock tree misses its insertion delay limit at ss: 3.837 ns against
+  3.8 ns on sign-off's parasitics of run 26, at the registers behind the
+  clock gate `u_regs.gen_range[6].gen_field[0]`; skew (0.525 ns), the tt
+  and ff corners and clock-pin slew at tt meet their limits. The tree stage
+  balances on global routes, and two passes change the tree on the routed
+  layout: the repair round's trim and, from commit b93d827, a second pass
+  in the hold round that trims again and splits drivers whose late leaves
+  hang far from them (Tanigawa-RMAP Floorplan, section 6.4). Runs 24 to 26 showed their
+  limit: every clock net that a pass changes is laid again by the router
+  into a full layout and comes back longer, so part of each gain is paid
+  back (run 25: the read-ahead SRAM clock pins came from 3.855 to 3.592 ns,
+  but the registers on the split driver went from 3.80 to 3.846 ns; run 26:
+  the gate's net slower after a trim under it, 3.776 to 3.837 ns). Keeping
+  the routes of the nets above each split gave 3.824 ns (trial, run 25).
+  The next step is to build the split drivers and the SRAM leaves' feeds
+  into the tree stage, where the clock routes are made once. Until then the
+  item stands in signoff/pending, and neither revision is signed off.
 - The whole `make signoff` from a clean checkout has not been run to its
-  end. A clean clone at 0663398, built into an empty folder at eight
-  threads, reproduced the cached stage outputs from synthesis through the
-  detailed route bit for bit (the same SHA-256 for every database; the
-  detailed route's SPEF files differ only in their *DATE line), which are
-  the inputs of runs 22 and 24. It was stopped in its repair round once
-  commit 0a9cfd7 changed the trim; the rest of that chain, and its sign-off
-  runs, were not made.
+  end. A clean clone building into a folder that began empty at commit
+  0663398, with the checkout laid anew at each later commit, reproduced the
+  cached stage outputs bit for bit from synthesis through the detailed
+  route (at 0663398), the repair round (at 15fb992, equal to run 24's) and
+  the hold round and final stage (at c5d8c65, equal to run 26's; the GDS
+  differs only in the stream's date fields). Its sign-off run was still
+  running when this README was written.
 - The kit's `repair_antennas` crashed (signal 11) on the routed layout of
   run 18, so the repair round places its diodes by script, and the SRAM
   pins and the pins that diodes do not clear get buffers (run 20: 17 SRAM
@@ -225,5 +217,5 @@ attempts made. In short:
   hold at ff (+0.045 ns) equal sign-off's to the picosecond, and its setup
   at tt is 8 ps under sign-off's.
 - CI (`.ci/run`) passed from a clean clone with an empty HOME at e86dc4b
-  in 941 s, beside run 24's sign-off run; the later commits change only the
-  README and runs/.
+  in 941 s; the later commits change the hold round, the final stage and
+  their stamps, which CI does not run, besides the README and runs/.
