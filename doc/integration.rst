@@ -3,16 +3,16 @@ Tanigawa-RMAP Integration Notes
 ===============================
 
 **Status.** The clock arrival, power and IR drop figures below are of
-run 22 (commit 0663398), taken from its final database
+run 26 (commit 3b6eff2), taken from its final database
 ``build/rmap_target/6_final.odb``, from sign-off's run on it and from the
 hand-off views that ``make views`` wrote from it. The pin loads and the
 other pin and port figures are of run 13 (commit f14fb71) and were not
-measured again on run 22; the pins and straps themselves have not moved. The base revision of run 22 passes sign-off
-(``SIGNOFF PASS rmap_target``), but its clock tree misses the block's
-insertion-delay and skew limits at ss at the read-ahead SRAMs' clock pins
-(section 2), and its closure is still open (README, open items). Pin
-positions and supply straps are frozen with the outline. Figures marked
-*(est.)* rest on the SRAMs' typical-only timing view.
+measured again on run 26; the pins and straps themselves have not moved.
+The base revision of run 26 passes sign-off (``SIGNOFF PASS
+rmap_target``), but its clock tree misses the block's insertion-delay
+limit at ss by 37 ps (section 2), and its closure is still open (README,
+open items). Pin positions and supply straps are frozen with the outline.
+Figures marked *(est.)* rest on the SRAMs' typical-only timing view.
 
 1 Block
 =======
@@ -51,27 +51,29 @@ carry the least and most as ``min_clock_tree_path`` and
 sign-off's extraction of this layout.
 
 =============================  =====================  =====================  =====================
-Arrival (ns), run 22           ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
+Arrival (ns), run 26           ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
 =============================  =====================  =====================  =====================
-``clk`` mean, 13,933 registers **3.55**               **1.98**               **1.30**
-``clk`` least to most          3.26 to 3.74           1.82 to 2.10           1.19 to 1.38
-``clk`` at 16 SRAM clock pins  3.52 to 4.00 *(est.)*  1.96 to 2.24           1.28 to 1.45 *(est.)*
+``clk`` mean, 13,933 registers **3.53**               **1.97**               **1.29**
+``clk`` least to most          3.25 to 3.78           1.81 to 2.12           1.19 to 1.39
+``clk`` at 16 SRAM clock pins  3.32 to 3.57 *(est.)*  1.86 to 2.00           1.22 to 1.32 *(est.)*
 ``pclk`` mean, 86 registers    0.68                   0.39                   0.27
 =============================  =====================  =====================  =====================
 
 These rows are the clock arrival reports that ``make views`` writes beside
 each Liberty view (build/rmap_target/views_work), on the view's own SPEF,
-which the flow extracts with the kit's rules. On sign-off's parasitics the
-project's clock check, reading the rising edge at every sink, gives at ss
-3.31 to 3.80 ns at the registers and 3.58 to 4.06 ns at the SRAM clock pins
-(run 22, check of commit 0a9cfd7).
+which the flow extracts with the kit's rules. At an SRAM clock pin the
+midpoint mixes in the falling edge, so its rising edge comes later: on
+sign-off's parasitics at ss the read-ahead SRAMs' clock pins see the rising
+edge at 3.52 to 3.59 ns, and the project's clock check, reading the rising
+edge at every sink, gives 3.31 to 3.84 ns (run 26).
 
 The limits of the block are 3.8 ns of ``clk`` insertion delay and 0.7 ns of
-skew at every corner, SRAM clock pins included. Run 22 meets both at the
-registers and misses both at ss at the SRAM clock pins (4.06 ns, 0.75 ns of
-skew by the rising edge); tt and ff meet both. The register mean, which the
-neighbours balance against, is the figure least moved by that work; take
-the figures from the views of the delivered revision.
+skew at every corner, SRAM clock pins included. Run 26 meets the skew limit
+at every corner (0.525 ns at ss) and the insertion limit at tt and ff, and
+misses it at ss by 37 ps at the registers behind one clock gate
+(``u_regs.gen_range[6].gen_field[0]``, 3.837 ns). The register mean, which
+the neighbours balance against, is the figure least moved by the closure
+work; take the figures from the views of the delivered revision.
 
 3 Resets
 ========
@@ -233,10 +235,10 @@ x = 17.36 um and x = 3,072.00 um (signoff/rmap_target.feeds.toml, written by
 ``make feed-points``).
 
 From those points the block drops 0.44% on ``VPWR`` and 0.43% on ``VGND``
-(run 22) against a limit of 3% per rail, with each SRAM taken as 8 mW
+(run 26) against a limit of 3% per rail, with each SRAM taken as 8 mW
 *(est.)*. The chip's own drop to the feed points adds to it, so the chip
-budget must leave the block its 3%. The block takes 171.0 mW at tt on the
-bench workload, 97.3 mW of it in the SRAMs *(est.)* (run 22).
+budget must leave the block its 3%. The block takes 171.3 mW at tt on the
+bench workload, 97.3 mW of it in the SRAMs *(est.)* (run 26).
 
 7 Scan
 ======
