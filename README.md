@@ -213,9 +213,9 @@ attempts made. In short:
 - The Murphi models (`make model`) pass; zero-length writes without a reply,
   which the RTL gives an entry, are outside them.
 - The flow's own extraction uses the kit's rules and cut resistances at
-  every corner; in run 22 the final stage's setup at ss (+0.165 ns) and
-  hold at ff (+0.045 ns) equal sign-off's to the picosecond, and its setup
-  at tt is 8 ps under sign-off's.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at e86dc4b
-  in 941 s; the later commits change the hold round, the final stage and
-  their stamps, which CI does not run, besides the README and runs/.
+  every corner; in run 26 the final stage's setup at ss (+0.134 ns) and
+  hold at ff (+0.028 ns) equal sign-off's to the picosecond, and its setup
+  at tt is 81 ps under sign-off's (3.332 against 3.414 ns).
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at a33fede
+  in 988 s (16.5 min), with coverage and mutants; the later commits change
+  only documents, runs/ and signoff/pending.
