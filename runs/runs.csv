@@ -27,3 +27,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 24_trim_by_rising_edge,0a9cfd7,final,0.157,0.00,0.037,0,0,951970,clock trim and check by the rising edge: 273 delays trimmed; SIGNOFF PASS (31 checks); clock at ss 3.855 ns (missed by 55 ps) and skew 0.542 ns on the final extraction (same as sign-off's)
 25_second_clock_pass,b93d827,final,0.123,0.00,0.026,0,,,second clock pass in the hold round (90 delays trimmed above 3.7 ns; SRAM leaves and one far branch split onto feeds); SRAM clock pins 3.592 ns but registers on the split driver 3.846 ns at ss (flow extraction); sign-off stopped: FAIL parasitics on clk_feed_1_net (unrouted)
 26_hold_round_routes_every_net,3b6eff2,final,0.134,0.00,0.028,0,0,952241,hold round opens the incremental route before the clock pass and stops on a connected net without a wire; SIGNOFF PASS (31 checks) in make signoff; own checks pass but the clock check at ss: 3.837 ns at range_base[243] (behind a clock gate) and skew 0.525 ns
+27_eco_on_run26,c441650,eco,0.038,,0.027,,0,952965,ECO layout on run 26 final in make signoff: 70 cells added and none moved; SIGNOFF PASS rmap_target_eco (32 checks); base clock item applies (same tree)
