@@ -28,17 +28,20 @@ antenna net, DRC and LVS clean). In the same make every own check passed
 except the clock check at ss: the latest sink, behind the clock gate
 `u_regs.gen_range[6].gen_field[0]`, comes at 3.837 ns against 3.8 ns, while
 skew (0.525 ns) and the tt and ff corners meet their limits. The
-functional change (ECO) revision of run 23, laid on run 22's final database
-with 70 cells added and none moved, ends in `SIGNOFF PASS rmap_target_eco:
-31 passed` (setup +0.019 ns at ss) and passes the project's ECO checks; it
-keeps the base's clock tree, so the base's clock item applies to it too.
-The same make laid the ECO again on run 26's final database; that run had
-not ended when this was written.
+functional change (ECO) revision of run 27, laid on run 26's final database
+in the same make with 70 cells added and none moved, ends in `SIGNOFF PASS
+rmap_target_eco: 32 passed` (setup +0.038 ns at ss); it keeps the base's
+clock tree, so the base's clock item applies to it too.
 A clean clone, building into a folder that began empty, reproduced every
 stage through run 26's final database bit for bit (its GDS differs only in
-the stream's date fields); its own `make signoff` had not ended when this
-was written. No release was made with `--release`, since the clock item is
-open.
+the stream's date fields), and its own `make signoff` gave the same
+verdicts for the base (`SIGNOFF PASS rmap_target`, lock not applicable
+outside the project's workspace; the clock check fails at ss at 3.837 ns);
+its ECO part had not ended when this was written. The hand-off views of
+both revisions build (`make views` and `make views-eco`, PASS 11 views
+each, on runs 26 and 27). The Tanigawa-RMAP Release Notes, 1.0 name what
+was and was not run; no release was made with `--release`, since the clock
+item is open.
 
 ## Targets and results
 
@@ -80,14 +83,15 @@ sign-off, unless the row says otherwise.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Bench, coverage, mutants on the patched RTL | as the base | 16 of 16 bench items, 99.73% lines, 99.09% branches, 27 of 30 and 20 of 20 mutants | sign-off function checks, 3654f25 |
-| Cells added or moved | <= 250 | 70 added by sign-off's count (71 by the project's comparison: logic, tap buffers, repair buffers and a diode), none moved, removed or resized, on run 22's final database; sign-off's frozen check and eco_cells goal pass | 23, c441650 |
-| Clock tree | unchanged, new flops on existing leaves | 3,535 clock nets in base and ECO, no frozen clock_tree change; the two new flops on existing leaves (`clk_tree_0_3_3_0`, `clk_tree_0_3_7_1`); the base's clock misses at ss apply unchanged | 23, c441650 |
-| Scan chains | new flops in existing chains | both new flops in chain 1; the shift simulation of the ECO netlist loses no bit (14,021 flops) | 23, c441650 |
-| Equivalence, frozen placement, antenna, crossings, clocks, IR | pass | pass | 23, c441650 |
-| Setup and hold | as the base | setup +0.019 ns at ss, `u_window.state[10]` to the new register `read_ahead_reserve` (run 21: -0.137 ns); hold +0.045 ns at worst (ff) | 23, c441650 |
-| Electrical | as the base | met at every corner (run 19: 21 slew pins and 3 load pins over) | 23, c441650 |
-| Routing, DRC, LVS | pass | pass (DRC 3,516 s); the whole run, made with `--record`, ends `SIGNOFF PASS rmap_target_eco: 31 passed; not applicable: levels, faults, record` (record wrote the figures, eco_cells among them, and compared none) | 23, c441650 |
+| Bench, coverage, mutants on the patched RTL | as the base | 16 of 16 bench items, 99.86% lines, 99.55% branches, 27 of 30 and 19 of 20 mutants (sign-off's function checks in run 27's whole run; 99.73%, 99.09% and 20 of 20 at 3654f25) | 27, c441650 |
+| Cells added or moved | <= 250 | 70 added by sign-off's count and by the project's comparison, none moved, removed or resized, on run 26's final database; sign-off's frozen check and eco_cells goal pass | 27, c441650 |
+| Clock tree | unchanged, new flops on existing leaves | 3,648 clock nets in base and ECO, no frozen clock_tree change; the two new flops on existing leaves (`clk_tree_0_3_3_0`, `clk_tree_0_3_7_1`); the base's clock miss at ss applies unchanged | 27, c441650 |
+| Scan chains | new flops in existing chains | both new flops in chain 1; the shift simulation of the ECO netlist loses no bit (14,021 flops), and each of the five fault checks fails on its damaged input | 27, c441650 |
+| Equivalence, frozen placement, antenna, crossings, clocks, IR | pass | pass | 27, c441650 |
+| Setup and hold | as the base | setup +0.038 ns at ss, `u_window.state[10]` to the new register `read_ahead_reserve` (run 23: +0.019 ns); hold +0.027 ns at worst (ff) | 27, c441650 |
+| Electrical | as the base | met at every corner | 27, c441650 |
+| Routing, DRC, LVS | pass | pass (DRC 3,324 s); the whole run ends `SIGNOFF PASS rmap_target_eco: 32 passed; not applicable: levels, faults`, its record check within the limits of runs/signoff.csv | 27, c441650 |
+
 The whole sign-off run of run 26 ran inside `make signoff` on the GDS of
 the make chain at 3b6eff2 (DRC 3,147 s), passed all 31 checks that apply,
 record included (against runs/signoff.csv), and ended in `SIGNOFF PASS
@@ -138,7 +142,7 @@ corner, so no flat-timing script of the project's own is needed.
 | scripts/ | the project's own checks (floorplan and utilization, clock tree, scan shift), feed points and layout pictures |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | eco/ | the ECO revision: patches to rtl/ and tb/ and their make targets |
-| doc/ | specification, interface, floorplan, integration notes, design review, model checks |
+| doc/ | specification, interface, floorplan, integration notes, design review, model checks, release notes |
 | runs/ | runs table and a record of each run that decided something |
 | tests/ | inputs of the project's own checks |
 
@@ -156,7 +160,7 @@ PDK is found through `$PDK_ROOT` and the flow's platform files through
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs the Murphi models of the transaction window (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `route_repair`, `route_hold`, `final`, `gds` | the flow stages, each saved as a database under build/rmap_target; `route_repair` trims the clock branches and repairs on the routed parasitics, `route_hold` makes a second clock pass on the repair round's extraction (trim, and a feed for far late leaves), repairs hold on the extracted routes (a second time where a corner is within 0.02 ns) and clears the last antenna pins |
-| `make views` | the hand-off views from the final database: GDS, LEF abstract, Liberty at ss, tt and ff (one session per corner), netlist, SPEF at each corner and SDC for each mode, under build/rmap_target/views |
+| `make views` | the hand-off views from the final database: GDS, LEF abstract, Liberty at ss, tt and ff (one session per corner), netlist, SPEF at each corner and SDC for each mode, under build/rmap_target/views; `make views-eco` writes the same from the ECO revision's final database under build/rmap_target_eco/views |
 | `make feed-points` | writes the static-drop feed points from the floorplan database, which sign-off compares with signoff/rmap_target.feeds.toml |
 | `make scan-sim`, `make check-clock` | the scan shift simulation of the final netlist and the clock tree measure at every corner and mode |
 | `make xcheck`, `make xcheck-final` | four-state simulation after reset of the synthesized and of the routed netlist |
@@ -193,14 +197,17 @@ attempts made. In short:
   The next step is to build the split drivers and the SRAM leaves' feeds
   into the tree stage, where the clock routes are made once. Until then the
   item stands in signoff/pending, and neither revision is signed off.
-- The whole `make signoff` from a clean checkout has not been run to its
-  end. A clean clone building into a folder that began empty at commit
-  0663398, with the checkout laid anew at each later commit, reproduced the
-  cached stage outputs bit for bit from synthesis through the detailed
-  route (at 0663398), the repair round (at 15fb992, equal to run 24's) and
-  the hold round and final stage (at c5d8c65, equal to run 26's; the GDS
-  differs only in the stream's date fields). Its sign-off run was still
-  running when this README was written.
+- The whole `make signoff` from a clean checkout: a clean clone building
+  into a folder that began empty at commit 0663398, with the checkout laid
+  anew at each later commit, reproduced the cached stage outputs bit for
+  bit from synthesis through the detailed route (at 0663398), the repair
+  round (at 15fb992, equal to run 24's) and the hold round and final stage
+  (at c5d8c65, equal to run 26's; the GDS differs only in the stream's date
+  fields). Its `make signoff` at c5d8c65 ended the base part with
+  `SIGNOFF PASS rmap_target: 30 passed; not applicable: lock, frozen,
+  levels, faults` and the same own-check results as run 26 (the clock
+  check fails at ss); its ECO part was still running when this README was
+  written. So no `make signoff` has yet ended with every check passing.
 - The kit's `repair_antennas` crashed (signal 11) on the routed layout of
   run 18, so the repair round places its diodes by script, and the SRAM
   pins and the pins that diodes do not clear get buffers (run 20: 17 SRAM
