@@ -64,10 +64,11 @@ proc instance_nets {} {
 }
 
 # The first hold round repairs on estimates for every net that the clock
-# pass changed; on run 24's trial of the pass that left -0.033 ns at ff and
-# -0.002 ns at tt once routed. So the stage is written and extracted after
-# each round, and a second round repairs hold on that extraction where any
-# corner is within 0.02 ns of a miss.
+# pass changed; in the first trial of the pass (run 25's record, on run 24's
+# repair round) that left -0.033 ns at ff and -0.002 ns at tt once routed.
+# So the stage is written and extracted after each round, and a second round
+# repairs hold on that extraction where any corner is within 0.02 ns of a
+# miss.
 set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
 for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
     if {$hold_round > 1} {

@@ -48,7 +48,10 @@ item is open.
 Each figure names the run (runs/) and the commit that made it. Figures of
 run 26 come from the whole sign-off run and the own checks in `make
 signoff` on its GDS (flow at 3b6eff2), with parasitics extracted by
-sign-off, unless the row says otherwise.
+sign-off, unless the row says otherwise. The flow at the latest commit
+differs from 3b6eff2 only in a comment of the hold round's script; since
+stages are stamped by content, `make signoff` from it reruns the hold round
+and what follows, which was not run again.
 
 ### Base revision
 
