@@ -228,4 +228,5 @@ attempts made. In short:
   at tt is 81 ps under sign-off's (3.332 against 3.414 ns).
 - CI (`.ci/run`) passed from a clean clone with an empty HOME at a33fede
   in 988 s (16.5 min), with coverage and mutants; the later commits change
-  only documents, runs/ and signoff/pending.
+  only documents, runs/, signoff/pending and a comment in the hold round's
+  script, which CI does not run.
