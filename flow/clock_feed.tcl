@@ -28,8 +28,31 @@
 # slew where it had given 0.57. So a leaf is fed only if it stands at least
 # feed_distance from its driver, a driver is split only if it keeps a leaf,
 # and each net gets one feed at most, for its driver with the latest sink.
+#
+# Run 26 showed what each edit costs once it is routed again into the full
+# layout. Feeds at 345 to 539 um (clk_tree_0_3_5's three far leaves) gained
+# 7 ps there, while the 19 other loads of the net above them, routed again
+# with the feed on it, came 23 ps later at their inputs and up to 40 ps at
+# their sinks (clk_tree_0_3_2's leaves, 3.773 -> 3.812 ns). Feeds at 766 and
+# 810 um (the read-ahead SRAM leaves of clk_tree_2_0_0) gained 0.26 ns. So a
+# leaf is fed only from feed_distance on. The trim's collateral is of the
+# same kind: a net that loses a balance delay is laid again with the leaf on
+# it and gives its other loads a slower edge (run 26: the gate
+# u_window.gen_entry[8].u_pages_gate, output slew 0.235 -> 0.319 ns, its
+# other sinks 3.684 -> 3.786 ns). A trial that trimmed only above limit -
+# 0.05 (run 28's record) took out 17 delays in place of 90, and left their
+# siblings, which it no longer trimmed, up to 0.106 ns later (clk_tree_2_1_0_2,
+# 3.746 -> 3.852 ns), so the mark stays at limit - 0.1.
 set second_trim_high [expr {$insertion_limit - 0.1}]
-set feed_distance 300.0
+set feed_distance 600.0
+
+# A late clock gate whose output edge is slower than boost_slew at ss gets a
+# clkbuf_16 beside it that takes over all its loads, so that the gate drives
+# one short net. In run 26 the gate u_regs.gen_range[6].gen_field[0]
+# (sdlclkp_4, four leaves up to 203 um away) gave a 0.638 ns edge and took
+# 0.81 ns, and its leaves 0.57 ns: its sinks were the latest, at 3.837 ns.
+# Every other gate's output edge was under 0.33 ns.
+set boost_slew 0.45
 
 # The highest number in the names clk_feed_N, plus one, so that the trim's
 # gate feeds and the leaf feeds of this pass take names not yet used.
@@ -169,4 +192,61 @@ proc remove_idle_feeds {} {
     }
     if {[llength $removed]} { utl::report "clock_feed: removed [join $removed {, }], left without a load" }
     return [llength $removed]
+}
+
+# On this pass a late gate whose clock pin already hangs alone on a feed of
+# its own keeps that feed. In run 26 the trim fed the gate
+# u_regs.gen_range[6].gen_field[0] a second time, beside the repair round's
+# feed, which then drove nothing and was removed: the only change was that
+# both nets were laid again. The trim reports the gate as kept.
+rename feed_gate repair_round_feed_gate
+proc feed_gate {gate} {
+    set clock [$gate findITerm CLK]
+    set driver [net_driver [$clock getNet]]
+    if {[string match clk_feed_* [$driver getName]] && [llength [clock_loads [$clock getNet]]] == 1} {
+        utl::report "clock_feed: gate [$gate getName] keeps its own feed [$driver getName]"
+        return 0
+    }
+    return [repair_round_feed_gate $gate]
+}
+
+# A clkbuf_16 beside each late gate with a slow output edge, driving the
+# gate's former loads; the gate drives the buffer alone.
+proc boost_late_gates {latency high} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set seen {}
+    set boosted 0
+    dict for {sink value} $latency {
+        if {$value <= $high} continue
+        set leaf [net_driver [[$block findITerm $sink] getNet]]
+        set input [$leaf findITerm A]
+        if {$input eq "NULL"} continue
+        set gate [net_driver [$input getNet]]
+        if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} continue
+        if {[dict exists $seen [$gate getName]]} continue
+        dict set seen [$gate getName] 1
+        set output [$gate findITerm GCLK]
+        set slew [get_property [sta::find_pin [$output getName]] slew_max]
+        if {![string is double -strict $slew]} { error "clock_feed: no slew at [$output getName]" }
+        if {$slew < $::boost_slew} {
+            utl::report [format "clock_feed: gate %s (sink at %.3f ns) keeps its loads, output edge %.3f ns" [$gate getName] $value $slew]
+            continue
+        }
+        set name clk_boost_$boosted
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set loads [$output getNet]
+        $output disconnect
+        $output connect $net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $loads
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        utl::report [format "clock_feed: %s beside gate %s takes its %d loads (output edge %.3f ns, sink at %.3f ns)" \
+            $name [$gate getName] [llength [clock_loads $loads]] $slew $value]
+        incr boosted
+    }
+    return $boosted
 }

@@ -98,9 +98,10 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
         set latency [rising_latencies]
         report_latencies "after the trim" $latency
         feed_late_leaves $latency $second_trim_high
+        boost_late_gates $latency $second_trim_high
         estimate_parasitics -placement
         read_corner_spefs [file rootname $::env(INPUT)]
-        report_latencies "after the leaf feeds (new nets estimated)" [rising_latencies]
+        report_latencies "after the leaf feeds and gate buffers (new nets estimated)" [rising_latencies]
     }
 
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_buffer_removal
