@@ -53,6 +53,22 @@ signoff: gds feed-points
 	$(MAKE) --no-print-directory -k eco-signoff eco-checks || status=1; \
 	exit $$status
 
+# The release run of each revision: sign-off's release bars on the final
+# database that make signoff built, with nothing open. Each has its own
+# output folder, since a run empties its folder.
+.PHONY: release release-base release-eco
+release-base: gds
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) --release --out build/signoff/release-$(notdir $(BUILD_DIR))
+
+release-eco: eco
+	$(SIGNOFF) run $(ECO_CONFIG) --release --out build/signoff/release-rmap_target_eco
+
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory release-base || status=1; \
+	$(MAKE) --no-print-directory release-eco || status=1; \
+	exit $$status
+
 check-utilization: $(BUILD_DIR)/6_final.odb
 	INPUT=$< openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/check_utilization.log 2>&1 || { cat $(BUILD_DIR)/check_utilization.log; exit 1; }

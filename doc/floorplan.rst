@@ -335,8 +335,11 @@ layouts (run 24).
   net. It reads each sink by the rising edge (from run 24).
 - The hold round's second pass (flow/clock_feed.tcl) trims again above
   3.7 ns on the repair round's extraction, and splits a driver whose late
-  leaves stand at least 300 um from it: the far leaves move to a clkbuf_16
-  beside the driver, one such feed on each net.
+  leaves stand at least 600 um from it: the far leaves move to a clkbuf_16
+  beside the driver, one such feed on each net. A late clock gate whose
+  output edge at ss is slower than 0.45 ns gets a clkbuf_16 beside it that
+  takes all its loads, and a gate whose clock pin already hangs alone on a
+  feed keeps it (from run 28).
 
 Runs 24 and 25 showed the limit of these edits on a routed layout. Taking
 out the clkbuf_1 in front of an SRAM leaf left that leaf at the end of a
@@ -348,6 +351,19 @@ the split SRAM driver 0.250 to 0.261 pF, the split driver's own net
 0.290 to 0.304 pF with two fewer leaves), so the driver's other leaves came
 later (3.80 to 3.846 ns). Where a branch needs more than a trim, the change
 belongs in the tree stage, where the routes are made once.
+
+Run 26 showed the same cost at each kind of edit. The round lays again
+every net of a cell whose pins changed, so a trimmed delay's input net, a
+split driver's input net and a re-fed gate's output net all come back with
+a slower edge for their other loads: 23 ps at the loads of a 20-load net
+that gained a feed for leaves 345 to 539 um away (which gained 7 ps), and
+0.1 ns behind a gate whose output net lost a balance delay. Run 28 keeps
+the edits whose gain outweighs that cost: feeds only for leaves 600 um or
+more away (the SRAM leaves, 0.26 ns gained), and a clkbuf_16 behind the one
+gate with a slow output edge (its sinks 3.765 to 3.628 ns on the hold
+round's extraction). Its latest sink reads 3.790 ns at ss on sign-off's
+parasitics, 10 ps under the limit; that margin rests on routes that are
+only known once they are made.
 
 7 Scan chains
 =============
