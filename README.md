@@ -10,69 +10,53 @@ level in sky130 (sky130_fd_sc_hd) at 75 MHz with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD Tcl flow under make.
 
-![Routed design](runs/img/26_routed.png)
+![Routed design](runs/img/28_routed.png)
 
-The picture shows the routed base design of run 26: the staging SRAM row in
+The picture shows the routed base design of run 28: the staging SRAM row in
 the north, the read-ahead row in the south, and the logic in the central
 region between them, with the SpaceFibre pins on the west edge and the AXI4
 pins on the east edge. The grey lines are the met5 supply straps.
 
-**Both revisions pass `signoff run`; both miss the block's clock
-insertion-delay limit at ss by the project's clock check (they share one
-tree), so neither is closed.** The base revision of run 26 (the RTL of run
-15, flow at commit 3b6eff2) went through `make signoff` from the cached
-repair round: the hold round with its second clock pass, the final stage,
-the GDS and the whole sign-off run, which ends in `SIGNOFF PASS
-rmap_target: 31 passed` (setup +0.134 ns at ss, hold +0.028 ns at worst, no
-antenna net, DRC and LVS clean). In the same make every own check passed
-except the clock check at ss: the latest sink, behind the clock gate
-`u_regs.gen_range[6].gen_field[0]`, comes at 3.837 ns against 3.8 ns, while
-skew (0.525 ns) and the tt and ff corners meet their limits. The
-functional change (ECO) revision of run 27, laid on run 26's final database
-in the same make with 70 cells added and none moved, ends in `SIGNOFF PASS
-rmap_target_eco: 32 passed` (setup +0.038 ns at ss); it keeps the base's
-clock tree, so the base's clock item applies to it too.
-A clean clone, building into a folder that began empty, reproduced every
-stage through run 26's final database bit for bit (its GDS differs only in
-the stream's date fields), and its own `make signoff` gave the same
-verdicts for the base (`SIGNOFF PASS rmap_target`, lock not applicable
-outside the project's workspace; the clock check fails at ss at 3.837 ns);
-its ECO part had not ended when this was written. The hand-off views of
-both revisions build (`make views` and `make views-eco`, PASS 11 views
-each, on runs 26 and 27). The Tanigawa-RMAP Release Notes, 1.0 name what
-was and was not run; no release was made with `--release`, since the clock
-item is open.
+**The base revision is signed off.** Run 28 (the RTL of run 15, flow at
+commit be684c9) went through `make signoff` from the cached repair round:
+the hold round with its second clock pass, the final stage, the GDS and the
+whole sign-off run, which ends in `SIGNOFF PASS rmap_target: 31 passed`
+(setup +0.095 ns at ss, hold +0.031 ns at worst, no antenna net, DRC and
+LVS clean), and every own check passed in the same make: the scan shift
+simulation, the four-state check of the routed netlist, the clock check at
+every corner and mode (latest sink 3.790 ns at ss against 3.8 ns, skew
+0.478 ns) and the floorplan and utilization check. The ECO revision is not
+yet signed off: run 27 laid it on run 26's base (`SIGNOFF PASS
+rmap_target_eco: 32 passed`), whose clock tree missed its insertion delay
+at ss by 37 ps, and it has not yet been laid on run 28's base.
 
 ## Targets and results
 
 Each figure names the run (runs/) and the commit that made it. Figures of
-run 26 come from the whole sign-off run and the own checks in `make
-signoff` on its GDS (flow at 3b6eff2), with parasitics extracted by
-sign-off, unless the row says otherwise. The flow at the latest commit
-differs from 3b6eff2 only in a comment of the hold round's script; since
-stages are stamped by content, `make signoff` from it reruns the hold round
-and what follows, which was not run again.
+run 28 come from the whole sign-off run and the own checks in `make
+signoff` on its GDS (flow at be684c9), with parasitics extracted by
+sign-off, unless the row says otherwise.
 
 ### Base revision
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock setup at ss_100C_1v60, func | WNS >= 0 at 13.333 ns | +0.134 ns at ss, `u_window.state[10]` to the enable of `u_window.gen_entry[9].u_payload_gate.u_gate`; tt +3.41 ns, ff +4.28 ns; shift met at every corner (run 22: +0.165 ns) | 26, 3b6eff2 |
-| Hold, func and shift | WNS >= 0 | +0.028 ns at worst (ff, `u_window.gen_entry[8].reply_q` to a scan input), +0.087 ns at tt, +0.326 ns at ss, after the hold round's 93 buffers (run 22: +0.045 ns) | 26, 3b6eff2 |
-| Clock insertion delay at ss | <= 3.8 ns | 3.837 ns at `range_base[243]`, behind the clock gate `u_regs.gen_range[6].gen_field[0]`, on sign-off's parasitics, missed by 37 ps; read-ahead SRAM clock pins 3.52 to 3.59 ns; tt 2.145 ns, ff 1.406 ns (run 22: 4.062 ns at an SRAM clock pin) | 26, 3b6eff2 |
-| Clock skew at ss, tt, ff | <= 0.7 ns, SRAM clock pins included | 0.525 ns at ss, 0.308 ns at tt, 0.194 ns at ff by the rising edge on sign-off's parasitics, met (run 22: 0.748 ns at ss) | 26, 3b6eff2 |
-| Clock-pin slew at tt | <= 150 ps | 127 ps at worst (`range_base[243]`), met (run 14: 451 ps, 600 pins over) | 26, 3b6eff2 |
+| Core clock setup at ss_100C_1v60, func | WNS >= 0 at 13.333 ns | +0.095 ns at ss, `u_window.state[10]` to the enable of `u_window.gen_entry[9].u_payload_gate.u_gate`; tt +3.42 ns, ff +4.29 ns; shift met at every corner (run 26: +0.134 ns) | 28, be684c9 |
+| Hold, func and shift | WNS >= 0 | +0.031 ns at worst (ff, from the port `sf2_tx_ready`), +0.098 ns at tt, +0.340 ns at ss, after the hold round's buffers (run 26: +0.028 ns) | 28, be684c9 |
+| Clock insertion delay at ss | <= 3.8 ns | 3.790 ns at `u_window.entry_pages[98]`, on sign-off's parasitics, met by 10 ps; tt 2.125 ns, ff 1.393 ns (run 26: 3.837 ns) | 28, be684c9 |
+| Clock skew at ss, tt, ff | <= 0.7 ns, SRAM clock pins included | 0.478 ns at ss, 0.287 ns at tt, 0.181 ns at ff by the rising edge on sign-off's parasitics, met (run 26: 0.525 ns at ss) | 28, be684c9 |
+| Clock-pin slew at tt | <= 150 ps | 124 ps at worst (`range_base[243]`), met (run 14: 451 ps, 600 pins over) | 28, be684c9 |
 | Global route overflow | 0 | 0 | 18, 9a5a1d8 |
-| Detailed route | no violation | none after the router (65 min at 8 threads, run 20, on run 18's global routes), the repair round (81 min, run 24) and the hold round (30 min); sign-off's routing check passes, and no connected net is left without a wire | 26, 3b6eff2 |
-| Static IR drop per rail | <= 3% | 0.44% (7.8 mV), fed at both ends of every met5 strap | 26, 3b6eff2 |
-| Utilization after routing | at most 70% (floorplan check) | 51.8% of the core in cells, taps and SRAMs | 26, 3b6eff2 |
-| Power, bench workload at tt | | 171.3 mW (an estimate: SRAM power from the typical Liberty and 8 mW each) | 26, 3b6eff2 |
-| Antennas | none | none (run 18: 3 nets into SRAM input pins) | 26, 3b6eff2 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | met at every corner (run 14: 10 slew pins and 132.8 fF at a read data pin) | 26, 3b6eff2 |
-| LVS | clean | clean | 26, 3b6eff2 |
-| DRC | clean | clean (3,147 s) | 26, 3b6eff2 |
-| Signals on met1 to met4, met5 power only | | routed on met1 to met4, met5 carries the straps only | 26, 3b6eff2 |
-| Scan chains | 8, 7 on clk and 1 on pclk | 1,990 or 1,991 flops on each clk chain and 86 on pclk, each chain crossing each SRAM row once, long hops buffered; the shift simulation of the final netlist loses no bit (14,019 flops) | 26, 3b6eff2 |
+| Detailed route | no violation | none after the router (65 min at 8 threads, run 20, on run 18's global routes), the repair round (81 min, run 24) and the hold round (34 min); sign-off's routing check passes, and no connected net is left without a wire | 28, be684c9 |
+| Static IR drop per rail | <= 3% | 0.44% (7.8 mV), fed at both ends of every met5 strap | 28, be684c9 |
+| Utilization after routing | at most 70% (floorplan check) | 51.8% of the core in cells, taps and SRAMs | 28, be684c9 |
+| Power, bench workload at tt | | 171.3 mW (an estimate: SRAM power from the typical Liberty and 8 mW each) | 28, be684c9 |
+| Antennas | none | none (run 18: 3 nets into SRAM input pins) | 28, be684c9 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | met at every corner (run 14: 10 slew pins and 132.8 fF at a read data pin) | 28, be684c9 |
+| LVS | clean | clean | 28, be684c9 |
+| DRC | clean | clean (3,264 s) | 28, be684c9 |
+| Signals on met1 to met4, met5 power only | | routed on met1 to met4, met5 carries the straps only | 28, be684c9 |
+| Scan chains | 8, 7 on clk and 1 on pclk | 1,990 or 1,991 flops on each clk chain and 86 on pclk, each chain crossing each SRAM row once, long hops buffered; the shift simulation of the final netlist loses no bit (14,019 flops) | 28, be684c9 |
 | Starting utilization | 46% | 46% (core from cell and SRAM area) | 05, c5bfb9f |
 | Outline | 3:2, long edges north and south | die 3,089.36 x 2,061.76 um, frozen, and within the locked area and aspect ratio | 05, c5bfb9f |
 | Standard cells | 38,000 estimated, 76,000 planned (specification, section 3.1) | 76,266 at WINDOW_DEPTH 12; 76,336 with the admission change | 01, c5bfb9f; 15, c5d7a8c |
@@ -95,21 +79,20 @@ and what follows, which was not run again.
 | Electrical | as the base | met at every corner | 27, c441650 |
 | Routing, DRC, LVS | pass | pass (DRC 3,324 s); the whole run ends `SIGNOFF PASS rmap_target_eco: 32 passed; not applicable: levels, faults`, its record check within the limits of runs/signoff.csv | 27, c441650 |
 
-The whole sign-off run of run 26 ran inside `make signoff` on the GDS of
-the make chain at 3b6eff2 (DRC 3,147 s), passed all 31 checks that apply,
+The whole sign-off run of run 28 ran inside `make signoff` on the GDS of
+the make chain at be684c9 (DRC 3,264 s), passed all 31 checks that apply,
 record included (against runs/signoff.csv), and ended in `SIGNOFF PASS
-rmap_target`; of the own checks that followed in the same make, the scan
-shift simulation, the four-state check of the final netlist and the
-floorplan and utilization check passed, and the clock check passed at tt
-and ff and failed at ss in both modes on the insertion delay (3.837 ns).
-Run 26 gives the tool's lines. Run 25, with the same clock edits, failed
-sign-off's parasitics check on a net that the hold round had left unrouted
-(`clk_feed_1_net`); the hold round and the final stage now stop on any
-connected net without a wire, a check seen to fail on run 25's database.
+rmap_target`; the own checks that followed in the same make (scan shift
+simulation, four-state check of the final netlist, clock check at every
+corner and mode, floorplan and utilization check) all passed. Run 28 gives
+the tool's lines. Runs 24 to 26 passed sign-off but missed the clock
+insertion delay at ss by 37 to 55 ps; run 28's hold round keeps only the
+clock edits that gained more than the routing they cause costs
+(Tanigawa-RMAP Floorplan, section 6.4).
 
 A stage on the routed database that stops on DRT-1231 is run again with the
 named nets' wires removed (flow/run_again.sh), as seen on run 14's layout;
-no stage met that stop in runs 18 to 26.
+no stage met that stop in runs 18 to 28.
 
 ## RTL freeze
 
@@ -162,7 +145,7 @@ PDK is found through `$PDK_ROOT` and the flow's platform files through
 | `make test` | the CI test: sign-off of lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs the Murphi models of the transaction window (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `route_repair`, `route_hold`, `final`, `gds` | the flow stages, each saved as a database under build/rmap_target; `route_repair` trims the clock branches and repairs on the routed parasitics, `route_hold` makes a second clock pass on the repair round's extraction (trim, and a feed for far late leaves), repairs hold on the extracted routes (a second time where a corner is within 0.02 ns) and clears the last antenna pins |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `route_repair`, `route_hold`, `final`, `gds` | the flow stages, each saved as a database under build/rmap_target; `route_repair` trims the clock branches and repairs on the routed parasitics, `route_hold` makes a second clock pass on the repair round's extraction (trim, a feed for leaves 600 um or more from their driver, a buffer behind a late clock gate with a slow edge), repairs hold on the extracted routes (a second time where a corner is within 0.02 ns) and clears the last antenna pins |
 | `make views` | the hand-off views from the final database: GDS, LEF abstract, Liberty at ss, tt and ff (one session per corner), netlist, SPEF at each corner and SDC for each mode, under build/rmap_target/views; `make views-eco` writes the same from the ECO revision's final database under build/rmap_target_eco/views |
 | `make feed-points` | writes the static-drop feed points from the floorplan database, which sign-off compares with signoff/rmap_target.feeds.toml |
 | `make scan-sim`, `make check-clock` | the scan shift simulation of the final netlist and the clock tree measure at every corner and mode |
@@ -183,34 +166,19 @@ repeat exactly. A stage is rebuilt when the content of its inputs changes.
 Open items stand in signoff/pending with their figures, causes and the
 attempts made. In short:
 
-- The clock tree misses its insertion delay limit at ss: 3.837 ns against
-  3.8 ns on sign-off's parasitics of run 26, at the registers behind the
-  clock gate `u_regs.gen_range[6].gen_field[0]`; skew (0.525 ns), the tt
-  and ff corners and clock-pin slew at tt meet their limits. The tree stage
-  balances on global routes, and two passes change the tree on the routed
-  layout: the repair round's trim and, from commit b93d827, a second pass
-  in the hold round that trims again and splits drivers whose late leaves
-  hang far from them (Tanigawa-RMAP Floorplan, section 6.4). Runs 24 to 26 showed their
-  limit: every clock net that a pass changes is laid again by the router
-  into a full layout and comes back longer, so part of each gain is paid
-  back (run 25: the read-ahead SRAM clock pins came from 3.855 to 3.592 ns,
-  but the registers on the split driver went from 3.80 to 3.846 ns; run 26:
-  the gate's net slower after a trim under it, 3.776 to 3.837 ns). Keeping
-  the routes of the nets above each split gave 3.824 ns (trial, run 25).
-  The next step is to build the split drivers and the SRAM leaves' feeds
-  into the tree stage, where the clock routes are made once. Until then the
-  item stands in signoff/pending, and neither revision is signed off.
-- The whole `make signoff` from a clean checkout: a clean clone building
-  into a folder that began empty at commit 0663398, with the checkout laid
-  anew at each later commit, reproduced the cached stage outputs bit for
-  bit from synthesis through the detailed route (at 0663398), the repair
-  round (at 15fb992, equal to run 24's) and the hold round and final stage
-  (at c5d8c65, equal to run 26's; the GDS differs only in the stream's date
-  fields). Its `make signoff` at c5d8c65 ended the base part with
-  `SIGNOFF PASS rmap_target: 30 passed; not applicable: lock, frozen,
-  levels, faults` and the same own-check results as run 26 (the clock
-  check fails at ss); its ECO part was still running when this README was
-  written. So no `make signoff` has yet ended with every check passing.
+Nothing is open in signoff/pending, so the file is gone. Still to be
+known or left weak:
+
+- The clock insertion delay at ss is met by 10 ps (3.790 ns, run 28), with
+  117 sinks within 50 ps of the limit. The tree stage balances on global
+  routes, and the passes that change the tree on the routed layout pay back
+  part of each gain in the routes they cause (Tanigawa-RMAP Floorplan,
+  section 6.4). A tree that balances on its own routes at the tree stage
+  would leave more room; it was not built.
+- A clean clone's `make signoff` at be684c9 (the checkout laid anew in a
+  build folder that began empty at commit 0663398 and was continued at each
+  later commit) was running when this was written; no `signoff run
+  --release` has ended yet.
 - The kit's `repair_antennas` crashed (signal 11) on the routed layout of
   run 18, so the repair round places its diodes by script, and the SRAM
   pins and the pins that diodes do not clear get buffers (run 20: 17 SRAM
@@ -223,10 +191,11 @@ attempts made. In short:
 - The Murphi models (`make model`) pass; zero-length writes without a reply,
   which the RTL gives an entry, are outside them.
 - The flow's own extraction uses the kit's rules and cut resistances at
-  every corner; in run 26 the final stage's setup at ss (+0.134 ns) and
-  hold at ff (+0.028 ns) equal sign-off's to the picosecond, and its setup
-  at tt is 81 ps under sign-off's (3.332 against 3.414 ns).
+  every corner; in run 28 the final stage's setup at ss (+0.095 ns) equals
+  sign-off's to the picosecond, its hold at ff is 2 ps over sign-off's
+  (0.033 against 0.031 ns), and its clock check at ss reads 3.790 ns on
+  either extraction.
 - CI (`.ci/run`) passed from a clean clone with an empty HOME at a33fede
   in 988 s (16.5 min), with coverage and mutants; the later commits change
-  only documents, runs/, signoff/pending and a comment in the hold round's
-  script, which CI does not run.
+  documents, runs/, signoff/pending, the hold round's scripts and the
+  release targets of the Makefile, and CI was not run on them yet.
