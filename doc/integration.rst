@@ -3,15 +3,14 @@ Tanigawa-RMAP Integration Notes
 ===============================
 
 **Status.** The clock arrival, power and IR drop figures below are of
-run 26 (commit 3b6eff2), taken from its final database
+run 28 (commit be684c9), taken from its final database
 ``build/rmap_target/6_final.odb``, from sign-off's run on it and from the
 hand-off views that ``make views`` wrote from it. The pin loads and the
 other pin and port figures are of run 13 (commit f14fb71) and were not
-measured again on run 26; the pins and straps themselves have not moved.
-The base revision of run 26 passes sign-off (``SIGNOFF PASS
-rmap_target``), but its clock tree misses the block's insertion-delay
-limit at ss by 37 ps (section 2), and its closure is still open (README,
-open items). Pin positions and supply straps are frozen with the outline.
+measured again on run 28; the pins and straps themselves have not moved.
+The base revision of run 28 is signed off: sign-off passes (``SIGNOFF PASS
+rmap_target``) and so does every own check, the clock check included
+(section 2). Pin positions and supply straps are frozen with the outline.
 Figures marked *(est.)* rest on the SRAMs' typical-only timing view.
 
 1 Block
@@ -50,30 +49,30 @@ carry the least and most as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on the clock pins. Their parasitics are the same as
 sign-off's extraction of this layout.
 
-=============================  =====================  =====================  =====================
-Arrival (ns), run 26           ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
-=============================  =====================  =====================  =====================
-``clk`` mean, 13,933 registers **3.53**               **1.97**               **1.29**
-``clk`` least to most          3.25 to 3.78           1.81 to 2.12           1.19 to 1.39
-``clk`` at 16 SRAM clock pins  3.32 to 3.57 *(est.)*  1.86 to 2.00           1.22 to 1.32 *(est.)*
-``pclk`` mean, 86 registers    0.68                   0.39                   0.27
-=============================  =====================  =====================  =====================
+==============================  =====================  =====================  =====================
+Arrival (ns), run 28            ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
+==============================  =====================  =====================  =====================
+``clk`` mean, 13,933 registers  **3.52**               **1.97**               **1.29**
+``clk`` least to most           3.25 to 3.73           1.81 to 2.10           1.19 to 1.37
+``clk`` at 16 SRAM clock pins   3.32 to 3.55 *(est.)*  1.86 to 2.00           1.22 to 1.32 *(est.)*
+``pclk`` mean, 86 registers     0.68                   0.39                   0.27
+==============================  =====================  =====================  =====================
 
 These rows are the clock arrival reports that ``make views`` writes beside
 each Liberty view (build/rmap_target/views_work), on the view's own SPEF,
 which the flow extracts with the kit's rules. At an SRAM clock pin the
-midpoint mixes in the falling edge, so its rising edge comes later: on
-sign-off's parasitics at ss the read-ahead SRAMs' clock pins see the rising
-edge at 3.52 to 3.59 ns, and the project's clock check, reading the rising
-edge at every sink, gives 3.31 to 3.84 ns (run 26).
+midpoint mixes in the falling edge, so its rising edge comes later. The
+project's clock check, reading the rising edge at every sink on sign-off's
+parasitics, gives 3.31 to 3.79 ns at ss (run 28); the rows above are the
+views' own figures and were not reconciled with it beyond that.
 
 The limits of the block are 3.8 ns of ``clk`` insertion delay and 0.7 ns of
-skew at every corner, SRAM clock pins included. Run 26 meets the skew limit
-at every corner (0.525 ns at ss) and the insertion limit at tt and ff, and
-misses it at ss by 37 ps at the registers behind one clock gate
-(``u_regs.gen_range[6].gen_field[0]``, 3.837 ns). The register mean, which
-the neighbours balance against, is the figure least moved by the closure
-work; take the figures from the views of the delivered revision.
+skew at every corner, SRAM clock pins included. Run 28 meets both at every
+corner: 3.790 ns and 0.478 ns at ss, 2.125 ns and 0.287 ns at tt, 1.393 ns
+and 0.181 ns at ff, by the rising edge on sign-off's parasitics. The
+register mean, which the neighbours balance against, moved by 10 ps or
+less at each corner between runs 26 and 28; take the figures from the views
+of the delivered revision.
 
 3 Resets
 ========
@@ -235,10 +234,10 @@ x = 17.36 um and x = 3,072.00 um (signoff/rmap_target.feeds.toml, written by
 ``make feed-points``).
 
 From those points the block drops 0.44% on ``VPWR`` and 0.43% on ``VGND``
-(run 26) against a limit of 3% per rail, with each SRAM taken as 8 mW
+(run 28) against a limit of 3% per rail, with each SRAM taken as 8 mW
 *(est.)*. The chip's own drop to the feed points adds to it, so the chip
 budget must leave the block its 3%. The block takes 171.3 mW at tt on the
-bench workload, 97.3 mW of it in the SRAMs *(est.)* (run 26).
+bench workload, 97.3 mW of it in the SRAMs *(est.)* (run 28).
 
 7 Scan
 ======
