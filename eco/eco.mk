@@ -162,9 +162,13 @@ $(ECO_BUILD)/eco_edits.tcl: $(ECO_LOGIC)/read_reserve.v $(ECO_BASE)/6_final.odb 
 	@cat $(ECO_BUILD)/logs/eco_patch.log
 	$(call keep_if_same,$@)
 
-# placement and incremental routing
+# placement and incremental routing; the base's final extraction gives the
+# clock arrival at each leaf, from which the new registers take theirs
+ECO_BASE_SPEFS := $(foreach corner,slow typical fast,$(ECO_BASE)/6_final_$(corner).spef)
+$(ECO_BASE_SPEFS): $(ECO_BASE)/6_final.odb
+
 $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_edits.tcl eco/eco_layout.tcl $(ECO_SRAM_LEF) $(ECO_SRAM_LIB) $(ECO_BASE_CHAINS) \
-                          $(FLOW_COMMON) flow/route_settings.tcl flow/route_common.tcl flow/run_again.sh $(SDC_FILES)
+                          $(ECO_BASE_SPEFS) $(FLOW_COMMON) flow/route_settings.tcl flow/route_common.tcl flow/run_again.sh $(SDC_FILES)
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	sh flow/run_again.sh $@ $(ECO_BUILD)/logs/eco_layout.log env $(ECO_FLOW_ENV) INPUT=$(ECO_BASE)/6_final.odb OUTPUT=$@ EDITS=$< \
 	    CHAINS=$(ECO_BASE_CHAINS) CHAINS_OUT=$(ECO_BUILD)/reports/scan_chains.txt $(OPENROAD) eco/eco_layout.tcl

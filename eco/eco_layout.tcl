@@ -24,6 +24,24 @@ set_dont_use {*probe* *lpflow*}
 # Incremental round
 # ------------------------------------------------------------------------------
 
+# Rising-edge arrival at ss of each register clock leaf, on the base's own
+# extraction of its final stage, read before any edit; a new register takes
+# a late leaf near it (below).
+estimate_parasitics -placement
+read_corner_spefs [file rootname $::env(INPUT)]
+sta::worst_slack_cmd max
+set leaf_arrival {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaf_arrival [$net getName]]} continue
+    set found [::clock_arrival::at_vertex [lindex [[sta::find_pin [[$inst findITerm CLK] getName]] vertices] 0] rise 1]
+    if {![dict exists $found clk slow]} continue
+    dict set leaf_arrival [$net getName] [expr {[dict get $found clk slow] * 1e9}]
+}
+if {[dict size $leaf_arrival] < 100} { error "eco_layout: clock arrival read on only [dict size $leaf_arrival] leaves" }
+utl::report "eco_layout: arrival read on [dict size $leaf_arrival] clock leaves of clk"
+
 remove_fillers
 global_route -start_incremental
 
@@ -326,25 +344,45 @@ proc distance {first second} {
     return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
 }
 
+# Each new register takes, of the leaves of its clock within leaf_reach of
+# it, the one whose registers see the latest edge at ss; with none within
+# reach, the nearest. On run 28's base the nearest leaf of read_ahead_reserve
+# (clk_tree_0_3_7_1) came 50 ps earlier than the leaf of the register that
+# starts its worst path (u_window.state[10]), and the path missed setup by
+# 0.019 ns at ss; the paths that start at the new register had 3.37 ns to
+# spare and the hold of its input 1.88 ns, so a later leaf costs nothing
+# there.
+set leaf_reach 100.0
 set clock_report {}
 foreach pair $new_flops {
     lassign $pair flop template
     set root [clock_port [[$template findITerm CLK] getNet]]
     set best ""
+    set nearest ""
     foreach {name leaf} $leaves {
         lassign $leaf net driver
         if {![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]} continue
-        set length [distance $flop $driver]
-        if {$best ne "" && $length >= $best_length} continue
         if {[clock_port $net] ne $root} continue
+        set length [distance $flop $driver]
+        if {$nearest eq "" || $length < $nearest_length} {
+            set nearest $net
+            set nearest_length $length
+        }
+        if {$length > $leaf_reach * [$block getDbUnitsPerMicron] || ![dict exists $leaf_arrival $name]} continue
+        if {$best ne "" && [dict get $leaf_arrival $name] <= [dict get $leaf_arrival [$best getName]]} continue
         set best $net
         set best_length $length
     }
-    if {$best eq ""} { error "eco_layout: no clock leaf of $root for [$flop getName]" }
+    if {$best eq ""} {
+        if {$nearest eq ""} { error "eco_layout: no clock leaf of $root for [$flop getName]" }
+        set best $nearest
+        set best_length $nearest_length
+    }
     [$flop findITerm CLK] connect $best
     lappend touched $best
     lappend clock_report [list [$flop getName] [$best getName] $root [format %.1f [expr {$best_length / 1000.0}]]]
-    utl::report "eco_layout: [$flop getName] on leaf [$best getName] of $root, [format %.1f [expr {$best_length / 1000.0}]] um from its buffer"
+    set arrival [expr {[dict exists $leaf_arrival [$best getName]] ? [format "%.3f ns at ss" [dict get $leaf_arrival [$best getName]]] : "arrival not read"}]
+    utl::report "eco_layout: [$flop getName] on leaf [$best getName] of $root, [format %.1f [expr {$best_length / 1000.0}]] um from its buffer, $arrival (nearest [$nearest getName])"
 }
 
 # ------------------------------------------------------------------------------
