@@ -157,9 +157,9 @@ signed off. The latest sink at ss is 3.790 ns, 10 ps under the limit,
 behind the gate ``u_window.gen_entry[8].u_pages_gate`` whose output net
 lost a balance delay in the trim.
 
-The make was stopped after the base part and its own checks, before the
-ECO layout, so that the ECO revision is built once, in the clean clone (run
-29), rather than twice side by side.
+The make was stopped after the base part and its own checks, at the ECO
+layout, so that two whole sign-off runs and an ECO layout would not run at
+once beside the clean clone's; the ECO revision on this base is run 29.
 
 Left open in the method
 -----------------------

@@ -17,25 +17,41 @@ the north, the read-ahead row in the south, and the logic in the central
 region between them, with the SpaceFibre pins on the west edge and the AXI4
 pins on the east edge. The grey lines are the met5 supply straps.
 
-**The base revision is signed off.** Run 28 (the RTL of run 15, flow at
-commit be684c9) went through `make signoff` from the cached repair round:
-the hold round with its second clock pass, the final stage, the GDS and the
-whole sign-off run, which ends in `SIGNOFF PASS rmap_target: 31 passed`
-(setup +0.095 ns at ss, hold +0.031 ns at worst, no antenna net, DRC and
-LVS clean), and every own check passed in the same make: the scan shift
-simulation, the four-state check of the routed netlist, the clock check at
-every corner and mode (latest sink 3.790 ns at ss against 3.8 ns, skew
-0.478 ns) and the floorplan and utilization check. The ECO revision is not
-yet signed off: run 27 laid it on run 26's base (`SIGNOFF PASS
-rmap_target_eco: 32 passed`), whose clock tree missed its insertion delay
-at ss by 37 ps, and it has not yet been laid on run 28's base.
+**Both revisions pass sign-off; the base revision is signed off and
+released.** Run 28 (the RTL of run 15, flow at commit be684c9) went through
+`make signoff` from the cached repair round: the hold round with its second
+clock pass, the final stage, the GDS and the whole sign-off run, which ends
+in `SIGNOFF PASS rmap_target: 31 passed` (setup +0.095 ns at ss, hold
++0.031 ns at worst, no antenna net, DRC and LVS clean), and every own check
+passed in the same make: the scan shift simulation, the four-state check of
+the routed netlist, the clock check at every corner and mode (latest sink
+3.790 ns at ss against 3.8 ns, skew 0.478 ns) and the floorplan and
+utilization check. `signoff run --release` on the base configuration
+(`make release-base`'s command, at c935440) ends in `SIGNOFF PASS
+rmap_target: 31 passed`. A clean clone, its checkout laid anew at be684c9
+in a build folder that began empty at commit 0663398, rebuilt the hold round
+and final stage with the same SHA-256 as run 28's, and its `make signoff`
+ended the base part with `SIGNOFF PASS rmap_target` (lock not applicable
+outside the project's workspace) and every own check passing.
+The functional change (ECO) revision of run 29 (ECO script at commit
+9b731c1, laid on run 28's final database with 70 cells added and none
+moved) ends its sign-off run in `SIGNOFF PASS rmap_target_eco: 32 passed`
+(setup +0.046 ns at ss), and its own checks pass; `signoff run
+--release` on the ECO configuration (`make release-eco`'s command, at
+9b731c1) ends in `SIGNOFF PASS rmap_target_eco: 32 passed`.
+The clean clone's `make signoff` ran the ECO script of c441650, which put
+the new register on its nearest clock leaf and missed setup by 0.019 ns at
+ss on run 28's base (`SIGNOFF FAIL rmap_target_eco`, slack); no `make
+signoff` from a clean checkout has yet run with the script of 9b731c1.
 
 ## Targets and results
 
 Each figure names the run (runs/) and the commit that made it. Figures of
 run 28 come from the whole sign-off run and the own checks in `make
 signoff` on its GDS (flow at be684c9), with parasitics extracted by
-sign-off, unless the row says otherwise.
+sign-off, unless the row says otherwise; those of run 29 come from `make
+eco`, `make eco-signoff` and `make eco-checks` at 9b731c1 on run 28's final
+database.
 
 ### Base revision
 
@@ -70,14 +86,14 @@ sign-off, unless the row says otherwise.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Bench, coverage, mutants on the patched RTL | as the base | 16 of 16 bench items, 99.86% lines, 99.55% branches, 27 of 30 and 19 of 20 mutants (sign-off's function checks in run 27's whole run; 99.73%, 99.09% and 20 of 20 at 3654f25) | 27, c441650 |
-| Cells added or moved | <= 250 | 70 added by sign-off's count and by the project's comparison, none moved, removed or resized, on run 26's final database; sign-off's frozen check and eco_cells goal pass | 27, c441650 |
-| Clock tree | unchanged, new flops on existing leaves | 3,648 clock nets in base and ECO, no frozen clock_tree change; the two new flops on existing leaves (`clk_tree_0_3_3_0`, `clk_tree_0_3_7_1`); the base's clock miss at ss applies unchanged | 27, c441650 |
-| Scan chains | new flops in existing chains | both new flops in chain 1; the shift simulation of the ECO netlist loses no bit (14,021 flops), and each of the five fault checks fails on its damaged input | 27, c441650 |
-| Equivalence, frozen placement, antenna, crossings, clocks, IR | pass | pass | 27, c441650 |
-| Setup and hold | as the base | setup +0.038 ns at ss, `u_window.state[10]` to the new register `read_ahead_reserve` (run 23: +0.019 ns); hold +0.027 ns at worst (ff) | 27, c441650 |
-| Electrical | as the base | met at every corner | 27, c441650 |
-| Routing, DRC, LVS | pass | pass (DRC 3,324 s); the whole run ends `SIGNOFF PASS rmap_target_eco: 32 passed; not applicable: levels, faults`, its record check within the limits of runs/signoff.csv | 27, c441650 |
+| Bench, coverage, mutants on the patched RTL | as the base | 16 of 16 bench items, 99.86% lines, 99.55% branches, 27 of 30 and 19 of 20 mutants (sign-off's function checks in run 29's whole run; 99.73%, 99.09% and 20 of 20 at 3654f25) | 29, 9b731c1 |
+| Cells added or moved | <= 250 | 70 added by sign-off's count, 71 by the project's comparison (with one antenna diode), none moved, removed or resized, on run 28's final database; sign-off's frozen check and eco_cells goal pass | 29, 9b731c1 |
+| Clock tree | unchanged, new flops on existing leaves | 3,648 clock nets in base and ECO, no frozen clock_tree change; each new flop on the latest existing leaf within 100 um (`clk_tree_0_3_0_1`, `clk_tree_0_3_5_2`); latest sink 3.792 ns and skew 0.480 ns at ss by the project's clock check, run by hand on sign-off's parasitics | 29, 9b731c1 |
+| Scan chains | new flops in existing chains | both new flops in chain 1; the shift simulation of the ECO netlist loses no bit (14,021 flops), and each of the five fault checks fails on its damaged input | 29, 9b731c1 |
+| Equivalence, frozen placement, antenna, crossings, clocks, IR | pass | pass | 29, 9b731c1 |
+| Setup and hold | as the base | setup +0.046 ns at ss, `u_window.state[10]` to the new register `read_ahead_reserve` (with the nearest leaf, as at c441650: -0.019 ns); hold +0.031 ns at worst (ff) | 29, 9b731c1 |
+| Electrical | as the base | met at every corner | 29, 9b731c1 |
+| Routing, DRC, LVS | pass | pass (DRC 2,026 s); the whole run ends `SIGNOFF PASS rmap_target_eco: 32 passed; not applicable: levels, faults`, its record check within the limits of runs/signoff.csv | 29, 9b731c1 |
 
 The whole sign-off run of run 28 ran inside `make signoff` on the GDS of
 the make chain at be684c9 (DRC 3,264 s), passed all 31 checks that apply,
@@ -153,6 +169,7 @@ PDK is found through `$PDK_ROOT` and the flow's platform files through
 | `make check-utilization` | the floorplan check, with the utilization of cells and SRAMs over the core, on the final database |
 | `make signoff-base` | builds the base GDS, runs `signoff run` in both modes at all three corners, then every check above on the final views |
 | `make signoff` | `make signoff-base`, then `make eco-signoff` and `make eco-checks`: both revisions, each with its own checks |
+| `make release`, `release-base`, `release-eco` | `signoff run --release` (the release bars, nothing open) on each revision's final database, each in its own output folder |
 | `make eco-sources`, `make eco-bench` | apply eco/rtl.patch and eco/tb.patch to copies under build/eco/src, and run the ECO revision's bench: the base runs and the runs of the read-reserve rule |
 | `make eco-synth`, `make eco-signoff-function` | synthesize the patched RTL under build/eco/synth, and run sign-off's bench, coverage and mutants on the ECO revision |
 | `make eco`, `make eco-checks`, `make eco-check-faults` | build the ECO revision's layout from the base's final database (new logic synthesized alone, placed and routed with every other cell locked), check cells added or moved, the clock tree, the new flops' leaves and the chains, and show each check failing on a damaged copy |
@@ -167,18 +184,21 @@ Open items stand in signoff/pending with their figures, causes and the
 attempts made. In short:
 
 Nothing is open in signoff/pending, so the file is gone. Still to be
-known or left weak:
+run or left weak:
 
+- A `make signoff` from a clean checkout with the ECO script of 9b731c1:
+  the clean clone's run at be684c9 closed the base (above) but laid the ECO
+  with the script of c441650, whose sign-off run failed on setup. The ECO
+  revision of 9b731c1 was built and signed off in the project's own build
+  folder (run 29) only.
 - The clock insertion delay at ss is met by 10 ps (3.790 ns, run 28), with
   117 sinks within 50 ps of the limit. The tree stage balances on global
   routes, and the passes that change the tree on the routed layout pay back
   part of each gain in the routes they cause (Tanigawa-RMAP Floorplan,
   section 6.4). A tree that balances on its own routes at the tree stage
   would leave more room; it was not built.
-- A clean clone's `make signoff` at be684c9 (the checkout laid anew in a
-  build folder that began empty at commit 0663398 and was continued at each
-  later commit) was running when this was written; no `signoff run
-  --release` has ended yet.
+- The ECO's setup margin (+0.046 ns) rests on the leaf that the new
+  register takes; its path starts at the base's own worst startpoint.
 - The kit's `repair_antennas` crashed (signal 11) on the routed layout of
   run 18, so the repair round places its diodes by script, and the SRAM
   pins and the pins that diodes do not clear get buffers (run 20: 17 SRAM
@@ -195,7 +215,7 @@ known or left weak:
   sign-off's to the picosecond, its hold at ff is 2 ps over sign-off's
   (0.033 against 0.031 ns), and its clock check at ss reads 3.790 ns on
   either extraction.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at a33fede
-  in 988 s (16.5 min), with coverage and mutants; the later commits change
-  documents, runs/, signoff/pending, the hold round's scripts and the
-  release targets of the Makefile, and CI was not run on them yet.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at d433bc9
+  in 1,069 s (17.8 min), with coverage and mutants; the later commits
+  change documents, runs/ and the ECO layout script and its make rule,
+  whose targets CI does not build.
