@@ -212,7 +212,7 @@ eco-signoff: eco
 
 ECO_FAULTS := $(ECO_BUILD)/faults
 
-.PHONY: eco-compare eco-scan-sim eco-check-faults eco-checks
+.PHONY: eco-compare eco-scan-sim eco-check-faults eco-check-clock eco-checks
 
 # cells added or moved, clock tree and the new flops' leaves
 eco-compare: $(ECO_BUILD)/6_final.odb
@@ -242,4 +242,11 @@ eco-check-faults: $(ECO_BUILD)/6_final.odb
 	$(call expect_failure,python3 scripts/scan_sim.py --netlist $(ECO_FAULTS)/unstitched.v --chains $(ECO_BUILD)/reports/scan_chains.txt --work $(ECO_FAULTS)/scan_unstitched,unstitched_flop,chains lost bits)
 	$(call expect_failure,python3 scripts/scan_sim.py --netlist $(ECO_BUILD)/6_final.v --chains $(ECO_BASE_CHAINS) --work $(ECO_FAULTS)/scan_base_chains,base_chain_report,the chains hold)
 
-eco-checks: eco-compare eco-scan-sim eco-check-faults
+# The project's clock check on the ECO layout, with the ECO sign-off run's
+# parasitics: the new registers take late leaves (eco/eco_layout.tcl), so
+# the insertion limit is read on this revision too.
+eco-check-clock: $(ECO_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory check-clock BUILD_DIR=$(ECO_BUILD) \
+	    CLOCK_SPEF=build/signoff/full-rmap_target_eco/parasitics/CORNER.spef
+
+eco-checks: eco-compare eco-scan-sim eco-check-faults eco-check-clock

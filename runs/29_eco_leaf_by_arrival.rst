@@ -116,9 +116,18 @@ Own ECO checks:
 All five fault checks failed on their damaged inputs as they should. The
 project's comparison counts the antenna diode that the ECO's second
 antenna round added (71 cells); sign-off's eco_cells count gives 70. The
-project's clock check, run by hand on this layout with sign-off's
-parasitics at ss, reads 3.792 ns at the latest sink (3.790 ns on the base)
-and 0.480 ns of skew, and passes. ``make views-eco`` wrote PASS 11 views
+project's clock check on this layout with the ECO sign-off run's
+parasitics, first run by hand and then as ``make eco-check-clock`` (added
+to ``make eco-checks`` after this run's checks, since the new registers now
+take late leaves), passes at every corner and mode:
+
+::
+
+   check_clock: ss_100C_1v60 func clk     13951     16      3.312      3.792      3.583      0.480  u_window.entry_pages[98]$_DFF_P_/CLK
+   check_clock: tt_025C_1v80 func clk     13951     16      1.839      2.126      1.997      0.287  u_reply.place_reply_address[56]$_DFF_P_/CLK
+   check_clock: ff_n40C_1v95 func clk     13951     16      1.212      1.393      1.310      0.181  u_reply.place_reply_address[56]$_DFF_P_/CLK
+
+(3.790 ns at ss on the base). ``make views-eco`` wrote PASS 11 views
 from this final database.
 
 Not run

@@ -88,7 +88,7 @@ database.
 |---|---|---|---|
 | Bench, coverage, mutants on the patched RTL | as the base | 16 of 16 bench items, 99.86% lines, 99.55% branches, 27 of 30 and 19 of 20 mutants (sign-off's function checks in run 29's whole run; 99.73%, 99.09% and 20 of 20 at 3654f25) | 29, 9b731c1 |
 | Cells added or moved | <= 250 | 70 added by sign-off's count, 71 by the project's comparison (with one antenna diode), none moved, removed or resized, on run 28's final database; sign-off's frozen check and eco_cells goal pass | 29, 9b731c1 |
-| Clock tree | unchanged, new flops on existing leaves | 3,648 clock nets in base and ECO, no frozen clock_tree change; each new flop on the latest existing leaf within 100 um (`clk_tree_0_3_0_1`, `clk_tree_0_3_5_2`); latest sink 3.792 ns and skew 0.480 ns at ss by the project's clock check, run by hand on sign-off's parasitics | 29, 9b731c1 |
+| Clock tree | unchanged, new flops on existing leaves | 3,648 clock nets in base and ECO, no frozen clock_tree change; each new flop on the latest existing leaf within 100 um (`clk_tree_0_3_0_1`, `clk_tree_0_3_5_2`); latest sink 3.792 ns and skew 0.480 ns at ss (tt 2.126 ns, ff 1.393 ns) by the project's clock check on the ECO sign-off run's parasitics, now `make eco-check-clock` in `make eco-checks` (added after run 29's checks, and run alone on its layout) | 29, 9b731c1 |
 | Scan chains | new flops in existing chains | both new flops in chain 1; the shift simulation of the ECO netlist loses no bit (14,021 flops), and each of the five fault checks fails on its damaged input | 29, 9b731c1 |
 | Equivalence, frozen placement, antenna, crossings, clocks, IR | pass | pass | 29, 9b731c1 |
 | Setup and hold | as the base | setup +0.046 ns at ss, `u_window.state[10]` to the new register `read_ahead_reserve` (with the nearest leaf, as at c441650: -0.019 ns); hold +0.031 ns at worst (ff) | 29, 9b731c1 |
@@ -172,7 +172,7 @@ PDK is found through `$PDK_ROOT` and the flow's platform files through
 | `make release`, `release-base`, `release-eco` | `signoff run --release` (the release bars, nothing open) on each revision's final database, each in its own output folder |
 | `make eco-sources`, `make eco-bench` | apply eco/rtl.patch and eco/tb.patch to copies under build/eco/src, and run the ECO revision's bench: the base runs and the runs of the read-reserve rule |
 | `make eco-synth`, `make eco-signoff-function` | synthesize the patched RTL under build/eco/synth, and run sign-off's bench, coverage and mutants on the ECO revision |
-| `make eco`, `make eco-checks`, `make eco-check-faults` | build the ECO revision's layout from the base's final database (new logic synthesized alone, placed and routed with every other cell locked), check cells added or moved, the clock tree, the new flops' leaves and the chains, and show each check failing on a damaged copy |
+| `make eco`, `make eco-checks`, `make eco-check-faults` | build the ECO revision's layout from the base's final database (new logic synthesized alone, placed and routed with every other cell locked), check cells added or moved, the clock tree, the new flops' leaves, the chains and the clock limits at every corner and mode (`eco-check-clock`), and show each check failing on a damaged copy |
 | `make eco-signoff` | the whole sign-off run of the ECO revision, with its frozen layout compared against the base's final database |
 
 `NUM_THREADS` (default 8) fixes the thread count of the flow, so that runs
