@@ -215,7 +215,5 @@ run or left weak:
   sign-off's to the picosecond, its hold at ff is 2 ps over sign-off's
   (0.033 against 0.031 ns), and its clock check at ss reads 3.790 ns on
   either extraction.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at d433bc9
-  in 1,069 s (17.8 min), with coverage and mutants; the later commits
-  change documents, runs/ and the ECO layout script and its make rule,
-  whose targets CI does not build.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at 35fd4f6
+  in 611 s (10.2 min), with coverage and mutants (at d433bc9: 1,069 s).
