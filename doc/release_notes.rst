@@ -4,14 +4,14 @@ Tanigawa-RMAP Release Notes, 1.0
 
 **Status.** Release 1.0 hands over both revisions of the block, the base
 and the functional change (ECO), as the repository at the commit that adds
-this note. The base revision is signed off: run 28 passes the whole
-sign-off run and every own check in ``make signoff``, and ``signoff run
---release`` on its configuration ends in ``SIGNOFF PASS``. The ECO
-revision of run 29 passes the whole sign-off run and its own checks, and
-``signoff run --release`` on its configuration ends in ``SIGNOFF PASS``;
-it was built in the project's own build folder only, since the clean
-checkout's ``make signoff`` ran an earlier ECO script, which missed setup
-on this base.
+this note. Both revisions are signed off. The base revision (run 28) and
+the ECO revision (run 29) each pass the whole sign-off run and every own
+check, and ``signoff run --release`` on each configuration ends in
+``SIGNOFF PASS``. ``make signoff`` from a clean checkout at commit 792b825
+(run 30) took both revisions to GDS (the base's stages were up to date
+from earlier checkouts with the same inputs; the ECO was laid anew), passed
+both sign-off runs and every own check, and ``make views views-eco`` then wrote the hand-off views of
+both.
 
 1 Contents
 ==========
@@ -53,6 +53,10 @@ Base revision, run 28 (flow at commit be684c9, from run 24's repair round):
   the base part with ``SIGNOFF PASS rmap_target: 30 passed; not applicable:
   lock, frozen, levels, faults`` (the lock is compared only inside the
   project's workspace) and every own check passed.
+- Run 30, the same clone with its checkout laid anew at 792b825: make
+  found every base stage up to date, and ``make signoff`` ended the base
+  part with ``SIGNOFF PASS rmap_target: 30 passed; not applicable: lock,
+  frozen, levels, faults`` and every own check passing.
 
 ECO revision, run 29:
 
@@ -71,12 +75,25 @@ ECO revision, run 29:
   unchanged, both new flops on existing leaves and in chain 1; the shift
   simulation of the ECO netlist (8 chains, 14,021 flops) passed, and each
   fault check failed on its damaged input as it should. The project's
-  clock check, run by hand on this layout, reads 3.792 ns at ss.
+  clock check on this layout (``make eco-check-clock``, first run by hand)
+  reads 3.792 ns at ss and passes at every corner and mode.
 - ``signoff run signoff/rmap_target_eco.toml --release`` on the same
   database (``make release-eco``'s command, at 9b731c1): ``SIGNOFF PASS
   rmap_target_eco: 32 passed``, release bars applied.
 
-The figures and tool lines are in runs 28 and 29, and the README's tables
+- Run 30, in the clean clone at 792b825: ``make signoff`` laid the ECO
+  anew with the script of 9b731c1 (final DEF and netlist equal to run 29's
+  byte for byte), and ended the ECO part with ``SIGNOFF PASS
+  rmap_target_eco: 31 passed; not applicable: lock, levels, faults`` (setup
+  +0.046 ns, 70 cells added, DRC 2,213 s) and every ECO check passing,
+  ``make eco-check-clock`` included; the make ended with status 0.
+
+Hand-off views: ``make views`` and ``make views-eco`` wrote PASS 11 views
+each, from runs 28 and 29 in the project's build folder and again from
+run 30 in the clean clone, with equal netlists, LEF abstracts, Liberty
+views (ss and ff compared) and func mode SDC.
+
+The figures and tool lines are in runs 28, 29 and 30, and the README's tables
 give every target beside its figure, run and commit.
 
 3 Open
@@ -89,7 +106,11 @@ limit, and the ECO's setup by 0.046 ns.
 4 Not run
 =========
 
-- A ``make signoff`` from a clean checkout with the ECO script of 9b731c1.
+- A ``make signoff`` in a build folder that began empty at the release
+  commit: the clean clone's folder began empty at 0663398, and make rebuilt
+  only the stages whose inputs changed since (run 30).
+- ``signoff run --release`` in the clean clone; it ran in the project's
+  build folder on both configurations.
 - Any measurement of the SRAMs at ss or ff: the kit gives only a typical
   view, so paths, power and IR figures that touch the SRAMs are estimates
   (marked *(est.)* in the Integration Notes).

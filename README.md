@@ -17,32 +17,34 @@ the north, the read-ahead row in the south, and the logic in the central
 region between them, with the SpaceFibre pins on the west edge and the AXI4
 pins on the east edge. The grey lines are the met5 supply straps.
 
-**Both revisions pass sign-off; the base revision is signed off and
-released.** Run 28 (the RTL of run 15, flow at commit be684c9) went through
-`make signoff` from the cached repair round: the hold round with its second
-clock pass, the final stage, the GDS and the whole sign-off run, which ends
-in `SIGNOFF PASS rmap_target: 31 passed` (setup +0.095 ns at ss, hold
-+0.031 ns at worst, no antenna net, DRC and LVS clean), and every own check
-passed in the same make: the scan shift simulation, the four-state check of
-the routed netlist, the clock check at every corner and mode (latest sink
-3.790 ns at ss against 3.8 ns, skew 0.478 ns) and the floorplan and
-utilization check. `signoff run --release` on the base configuration
-(`make release-base`'s command, at c935440) ends in `SIGNOFF PASS
-rmap_target: 31 passed`. A clean clone, its checkout laid anew at be684c9
-in a build folder that began empty at commit 0663398, rebuilt the hold round
-and final stage with the same SHA-256 as run 28's, and its `make signoff`
-ended the base part with `SIGNOFF PASS rmap_target` (lock not applicable
-outside the project's workspace) and every own check passing.
+**Both revisions are signed off and released.** Run 28 (the RTL of run
+15, flow at commit be684c9) went through `make signoff` from the cached
+repair round: the hold round with its second clock pass, the final stage,
+the GDS and the whole sign-off run, which ends in `SIGNOFF PASS
+rmap_target: 31 passed` (setup +0.095 ns at ss, hold +0.031 ns at worst, no
+antenna net, DRC and LVS clean), and every own check passed in the same
+make: the scan shift simulation, the four-state check of the routed
+netlist, the clock check at every corner and mode (latest sink 3.790 ns at
+ss against 3.8 ns, skew 0.478 ns) and the floorplan and utilization check.
 The functional change (ECO) revision of run 29 (ECO script at commit
 9b731c1, laid on run 28's final database with 70 cells added and none
 moved) ends its sign-off run in `SIGNOFF PASS rmap_target_eco: 32 passed`
-(setup +0.046 ns at ss), and its own checks pass; `signoff run
---release` on the ECO configuration (`make release-eco`'s command, at
-9b731c1) ends in `SIGNOFF PASS rmap_target_eco: 32 passed`.
-The clean clone's `make signoff` ran the ECO script of c441650, which put
-the new register on its nearest clock leaf and missed setup by 0.019 ns at
-ss on run 28's base (`SIGNOFF FAIL rmap_target_eco`, slack); no `make
-signoff` from a clean checkout has yet run with the script of 9b731c1.
+(setup +0.046 ns at ss), and its own checks pass. `signoff run --release`
+ends in `SIGNOFF PASS` on both configurations (`make release-base`'s
+command at c935440: 31 passed; `make release-eco`'s at 9b731c1: 32
+passed).
+
+Run 30 is `make signoff` from a clean checkout at commit 792b825, in a
+clone whose build folder began empty at 0663398: make found every base
+stage up to date (its final database has run 28's SHA-256), ran the base
+sign-off run (`SIGNOFF PASS rmap_target: 30 passed; not applicable: lock,
+frozen, levels, faults`) and every own check, laid the ECO anew with the
+script of 9b731c1 (its final DEF and netlist equal run 29's byte for byte)
+and ran its sign-off run (`SIGNOFF PASS rmap_target_eco: 31 passed; not
+applicable: lock, levels, faults`) and every ECO check, and ended with
+status 0; `make views views-eco` then wrote PASS 11 views for each
+revision. The lock is compared only inside the project's workspace, so it
+is not applicable in the clone; it passed in runs 28 and 29.
 
 ## Targets and results
 
@@ -180,17 +182,11 @@ repeat exactly. A stage is rebuilt when the content of its inputs changes.
 
 ## Open items
 
-Open items stand in signoff/pending with their figures, causes and the
-attempts made. In short:
+Closed: both revisions are signed off and released (runs 28, 29 and 30,
+above). An item left open would stand in signoff/pending with its figure,
+cause and the attempts made; nothing is open, so the file is gone. Left
+weak or not run:
 
-Nothing is open in signoff/pending, so the file is gone. Still to be
-run or left weak:
-
-- A `make signoff` from a clean checkout with the ECO script of 9b731c1:
-  the clean clone's run at be684c9 closed the base (above) but laid the ECO
-  with the script of c441650, whose sign-off run failed on setup. The ECO
-  revision of 9b731c1 was built and signed off in the project's own build
-  folder (run 29) only.
 - The clock insertion delay at ss is met by 10 ps (3.790 ns, run 28), with
   117 sinks within 50 ps of the limit. The tree stage balances on global
   routes, and the passes that change the tree on the routed layout pay back
@@ -203,6 +199,9 @@ run or left weak:
   run 18, so the repair round places its diodes by script, and the SRAM
   pins and the pins that diodes do not clear get buffers (run 20: 17 SRAM
   pins in the repair round, 5 other pins in the hold round).
+- No `make signoff` has run in a build folder that began empty at the
+  last commit: the clean clone's folder began empty at 0663398 and make
+  rebuilt only the stages whose inputs changed since (run 30).
 - The four mutants that survive are named with the reading of the
   specification that frees them: mutant 25 (which entry, and so which AXI
   ID, a later command gets, interface specification section 4.2), mutant
