@@ -88,6 +88,13 @@ ECO revision, run 29:
   +0.046 ns, 70 cells added, DRC 2,213 s) and every ECO check passing,
   ``make eco-check-clock`` included; the make ended with status 0.
 
+Release bars: ``signoff run --release`` on both configurations in the
+project's build folder at commit c6012b5 (the commit of run 30's record,
+whose flow, ECO script and sign-off configurations equal 792b825's):
+``SIGNOFF PASS rmap_target: 31 passed; not applicable: frozen, levels,
+faults`` and ``SIGNOFF PASS rmap_target_eco: 32 passed; not applicable:
+levels, faults``.
+
 Hand-off views: ``make views`` and ``make views-eco`` wrote PASS 11 views
 each, from runs 28 and 29 in the project's build folder and again from
 run 30 in the clean clone, with equal netlists, LEF abstracts, Liberty
@@ -110,7 +117,7 @@ limit, and the ECO's setup by 0.046 ns.
   commit: the clean clone's folder began empty at 0663398, and make rebuilt
   only the stages whose inputs changed since (run 30).
 - ``signoff run --release`` in the clean clone; it ran in the project's
-  build folder on both configurations.
+  build folder on both configurations, last at commit c6012b5.
 - Any measurement of the SRAMs at ss or ff: the kit gives only a typical
   view, so paths, power and IR figures that touch the SRAMs are estimates
   (marked *(est.)* in the Integration Notes).

@@ -95,5 +95,13 @@ The build folder did not begin empty at 792b825. It began empty at
 0663398, and each later checkout rebuilt the stages whose inputs changed:
 at be684c9 the hold round and the final stage, with run 28's SHA-256; at 792b825
 make found the inputs of every base stage unchanged and rebuilt none.
-``signoff run --release`` was not repeated in the clone; it ran on both
-configurations in the project's build folder (runs 28 and 29).
+``signoff run --release`` was not repeated in the clone. It ran on both
+configurations in the project's build folder at c6012b5 (this record's
+commit; flow, ECO script and configurations as at 792b825), one after the
+other::
+
+   SIGNOFF PASS rmap_target: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS rmap_target_eco: 32 passed; not applicable: levels, faults
+
+Run side by side, the ECO's release run was killed for want of memory 800 s
+in (its Python process held 12 GB on a 47 GB machine); run alone it passed.

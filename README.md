@@ -32,7 +32,8 @@ moved) ends its sign-off run in `SIGNOFF PASS rmap_target_eco: 32 passed`
 (setup +0.046 ns at ss), and its own checks pass. `signoff run --release`
 ends in `SIGNOFF PASS` on both configurations (`make release-base`'s
 command at c935440: 31 passed; `make release-eco`'s at 9b731c1: 32
-passed).
+passed), and again at c6012b5, the commit of run 30's record, in the
+project's build folder (31 and 32 passed).
 
 Run 30 is `make signoff` from a clean checkout at commit 792b825, in a
 clone whose build folder began empty at 0663398: make found every base
@@ -179,6 +180,10 @@ PDK is found through `$PDK_ROOT` and the flow's platform files through
 
 `NUM_THREADS` (default 8) fixes the thread count of the flow, so that runs
 repeat exactly. A stage is rebuilt when the content of its inputs changes.
+A whole sign-off run holds up to 12 GB in one process, more with its LVS
+and DRC children: on a machine with 47 GB, two at once ran out of memory
+(the ECO's release run was killed 800 s in beside the base's), so `make
+signoff` and `make release` run them one after the other.
 
 ## Open items
 
