@@ -10,8 +10,8 @@ check, and ``signoff run --release`` on each configuration ends in
 ``SIGNOFF PASS``. ``make signoff`` from a clean checkout at commit 792b825
 (run 30) took both revisions to GDS (the base's stages were up to date
 from earlier checkouts with the same inputs; the ECO was laid anew), passed
-both sign-off runs and every own check, and ``make views views-eco`` then wrote the hand-off views of
-both.
+both sign-off runs and every own check, and ``make views views-eco`` then
+wrote the hand-off views of both.
 
 1 Contents
 ==========
@@ -27,7 +27,7 @@ both.
   each revision's final database: GDS, LEF abstract, Liberty at
   ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each in a session of its
   own corner), the final netlist, SPEF at each corner and SDC for each mode
-  (PASS 11 views each, on runs 28 and 29).
+  (PASS 11 views each, on runs 28 and 29, and again on run 30).
 - The Tanigawa-RMAP Specification, Interface Specification, Floorplan,
   Integration Notes and Design Review, and the run records (runs/).
 
@@ -80,7 +80,6 @@ ECO revision, run 29:
 - ``signoff run signoff/rmap_target_eco.toml --release`` on the same
   database (``make release-eco``'s command, at 9b731c1): ``SIGNOFF PASS
   rmap_target_eco: 32 passed``, release bars applied.
-
 - Run 30, in the clean clone at 792b825: ``make signoff`` laid the ECO
   anew with the script of 9b731c1 (final DEF and netlist equal to run 29's
   byte for byte), and ended the ECO part with ``SIGNOFF PASS
@@ -100,8 +99,8 @@ each, from runs 28 and 29 in the project's build folder and again from
 run 30 in the clean clone, with equal netlists, LEF abstracts, Liberty
 views (ss and ff compared) and func mode SDC.
 
-The figures and tool lines are in runs 28, 29 and 30, and the README's tables
-give every target beside its figure, run and commit.
+The figures and tool lines are in runs 28, 29 and 30, and the README's
+tables give every target beside its figure, run and commit.
 
 3 Open
 ======

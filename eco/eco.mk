@@ -203,8 +203,11 @@ eco: eco-synth eco-gds
 
 # The whole sign-off run of the ECO revision, with the frozen layout compared
 # against the base's final database.
+# The whole run's folder; eco-check-clock reads its parasitics.
+ECO_SIGNOFF_OUT := build/signoff/full-rmap_target_eco
+
 eco-signoff: eco
-	$(SIGNOFF) run $(ECO_CONFIG) --out build/signoff/full-rmap_target_eco
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT)
 
 # ------------------------------------------------------------------------------
 # Checks of the ECO layout
@@ -247,6 +250,6 @@ eco-check-faults: $(ECO_BUILD)/6_final.odb
 # the insertion limit is read on this revision too.
 eco-check-clock: $(ECO_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory check-clock BUILD_DIR=$(ECO_BUILD) \
-	    CLOCK_SPEF=build/signoff/full-rmap_target_eco/parasitics/CORNER.spef
+	    CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/CORNER.spef
 
 eco-checks: eco-compare eco-scan-sim eco-check-faults eco-check-clock
