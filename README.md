@@ -219,5 +219,5 @@ weak or not run:
   sign-off's to the picosecond, its hold at ff is 2 ps over sign-off's
   (0.033 against 0.031 ns), and its clock check at ss reads 3.790 ns on
   either extraction.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at 355ed66
-  in 672 s (11.2 min; at 35fd4f6: 611 s), with coverage and mutants (at d433bc9: 1,069 s).
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at abb04d2
+  in 772 s (12.9 min; at 355ed66: 672 s), with coverage and mutants (at d433bc9: 1,069 s).
