@@ -17,6 +17,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
+include scripts/docs.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -37,7 +38,7 @@ check-floorplan: ci-flow
 # own checks, and reports a failure of any of them only after all have run.
 # signoff-base is the base revision alone; signoff goes on to the ECO
 # revision, laid out on the base's final database, with its own checks.
-OWN_CHECKS := scan-sim xcheck-final check-clock check-utilization
+OWN_CHECKS := scan-sim xcheck-final check-clock check-utilization check-current check-current-faults
 
 .PHONY: signoff-base
 signoff-base: gds feed-points
@@ -73,6 +74,40 @@ check-utilization: $(BUILD_DIR)/6_final.odb
 	INPUT=$< openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/check_utilization.log 2>&1 || { cat $(BUILD_DIR)/check_utilization.log; exit 1; }
 	grep "^check_floorplan:" $(BUILD_DIR)/check_utilization.log
+
+# ------------------------------------------------------------------------------
+# Current density of the supply grid
+# ------------------------------------------------------------------------------
+
+CURRENT_LEF   := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CURRENT_IR    ?= build/signoff/full-$(notdir $(BUILD_DIR))/ir
+CURRENT_DEF   ?= $(BUILD_DIR)/6_final.def
+CURRENT_CASES := $(sort $(dir $(wildcard tests/cases/current/*/expect)))
+
+.PHONY: check-current check-current-faults
+check-current:
+	python3 scripts/check_current.py --ir $(CURRENT_IR) --def $(CURRENT_DEF) --tech-lef $(CURRENT_LEF) --lef $(SRAM_LEF)
+
+# Each case must fail with the reason in its expect file, and the clean case
+# must pass.
+check-current-faults:
+	@test -n "$(CURRENT_CASES)" || { echo "check_current_faults: FAIL no cases under tests/cases/current"; exit 1; }
+	@status=0; for case in $(CURRENT_CASES); do \
+	    expect=$$(cat $$case/expect); \
+	    output=$$(python3 scripts/check_current.py --ir $$case --def tests/cases/current/grid.def --tech-lef $(CURRENT_LEF) 2>&1); \
+	    code=$$?; \
+	    if [ "$$expect" = PASS ]; then \
+	        if [ $$code -eq 0 ] && echo "$$output" | grep -qx "check_current: PASS"; then \
+	            echo "check_current_faults: $$case passes"; \
+	        else \
+	            echo "check_current_faults: FAIL $$case does not pass"; echo "$$output" | tail -5; status=1; \
+	        fi; \
+	    elif [ $$code -ne 0 ] && echo "$$output" | grep "^check_current: FAIL" | grep -qF "$$expect"; then \
+	        echo "check_current_faults: $$case fails: $$expect"; \
+	    else \
+	        echo "check_current_faults: FAIL $$case does not fail with: $$expect"; echo "$$output" | tail -5; status=1; \
+	    fi; \
+	done; exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration

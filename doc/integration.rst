@@ -5,9 +5,10 @@ Tanigawa-RMAP Integration Notes
 **Status.** The clock arrival, power and IR drop figures below are of
 run 28 (commit be684c9), taken from its final database
 ``build/rmap_target/6_final.odb``, from sign-off's run on it and from the
-hand-off views that ``make views`` wrote from it. The pin loads and the
-other pin and port figures are of run 13 (commit f14fb71) and were not
-measured again on run 28; the pins and straps themselves have not moved.
+hand-off views that ``make views`` wrote from it. The input loads and the
+pin table of section 4 are of run 28 too. The pin loads quoted in sections
+2 and 3 are of run 13 (commit f14fb71), and the pins and straps themselves
+have not moved since.
 The base revision of run 28 is signed off: sign-off passes (``SIGNOFF PASS
 rmap_target``) and so does every own check, the clock check included
 (section 2). Pin positions and supply straps are frozen with the outline.
@@ -201,6 +202,39 @@ VPWR  met5       75  1.60        27.20       y 38.08 to 2,050.88  16.56 to 3,072
 ====  =====  ======  ==========  ==========  ===================  =================
 
 .. END generated pin table
+
+The load that each input presents to its driver was measured on run 28's
+final database with sign-off's parasitics of that layout, one corner a
+session (``make pin-loads``). It is the capacitance of the port's net, the
+wire together with the cell input pins on it, as the larger of rise and
+fall. The loads are listed below in fF, as the least and most over the ports
+of each row, with the cell pins alone at tt. ``apb_addr[1:0]`` are not read
+and drive nothing.
+
+==========  =================================  =====  ===========  ============  ============  ============
+Interface   Input ports                        Ports  Pins at tt   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+==========  =================================  =====  ===========  ============  ============  ============
+SpaceFibre  ``sf<n>_rx_data``                    128  2.5          4.9 to 44.0   4.8 to 40.0   4.7 to 37.1
+SpaceFibre  ``sf<n>_rx_eop``,                     12  2.5 to 3.4   5.0 to 37.1   4.9 to 35.3   4.8 to 32.2
+            ``sf<n>_rx_valid``,
+            ``sf<n>_tx_ready``
+AXI         ``axi_wready``, ``axi_awready``,       3  2.5          6.6 to 7.8    6.5 to 7.6    6.2 to 7.2
+            ``axi_arready``
+AXI         ``axi_bid``, ``axi_bresp``,            7  1.7 to 2.6   4.9 to 9.9    5.1 to 9.8    4.8 to 9.2
+            ``axi_bvalid``
+AXI         ``axi_rdata``                        128  1.7 to 5.3   4.1 to 87.1   4.2 to 83.1   4.0 to 73.3
+AXI         ``axi_rid``, ``axi_rresp``,            8  2.5 to 8.8   7.0 to 71.1   7.0 to 68.8   6.6 to 62.8
+            ``axi_rlast``, ``axi_rvalid``
+APB         ``apb_sel``, ``apb_enable``,          13  4.2 to 9.6   6.8 to 55.0   6.7 to 52.8   6.7 to 48.8
+            ``apb_write``, ``apb_addr[11:2]``
+APB         ``apb_wdata``                         32  2.5 to 4.9   7.3 to 30.7   7.2 to 28.1   7.1 to 26.1
+Clock       ``clk``                                1  7.9          10.1          10.0          9.9
+Clock       ``pclk``                               1  7.9          188.7         189.1         181.1
+Reset       ``rst_n``                              1  14.3         86.9          85.2          77.5
+Reset       ``presetn``                            1  9.6          50.2          48.2          45.7
+Scan        ``scan_en``, ``scan_mode``             2  7.9 to 14.3  10.8 to 38.6  10.6 to 36.6  10.4 to 34.8
+Scan        ``scan_in``                            8  2.5          3.7 to 4.8    3.6 to 4.5    3.6 to 4.4
+==========  =================================  =====  ===========  ============  ============  ============
 
 5 Memory controller
 ===================

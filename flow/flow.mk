@@ -239,6 +239,17 @@ $(BUILD_DIR)/feed_points.toml: $(BUILD_DIR)/2_floorplan.odb scripts/feed_points.
 	    || { tail -20 $(LOG_DIR)/feed_points.log; exit 1; }
 	@grep "^feed_points:" $(LOG_DIR)/feed_points.log
 
+# The same points at the west ends alone, for the drop of a block whose east
+# edge abuts the memory controller (signoff/rmap_target_west.toml).
+.PHONY: feed-points-west
+feed-points-west: $(BUILD_DIR)/feed_points_west.toml
+
+$(BUILD_DIR)/feed_points_west.toml: $(BUILD_DIR)/2_floorplan.odb scripts/feed_points.tcl
+	@mkdir -p $(LOG_DIR)
+	$(FLOW_ENV) FEED_ENDS=west INPUT=$< OUTPUT=$@ $(OPENROAD) scripts/feed_points.tcl > $(LOG_DIR)/feed_points_west.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/feed_points_west.log; exit 1; }
+	@grep "^feed_points:" $(LOG_DIR)/feed_points_west.log
+
 # ------------------------------------------------------------------------------
 # Clock and scan checks
 # ------------------------------------------------------------------------------

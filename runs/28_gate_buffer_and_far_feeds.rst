@@ -135,6 +135,44 @@ Setup +0.095 ns at ss (``u_window.state[10]`` to the enable of
 area 952,336 um2, power 171.3 mW, IR drop 0.44% (7.85 mV), clock skew
 0.478 ns, clock-pin slew 124 ps.
 
+Sign-off figures at tt and ff, drop and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README and the Tanigawa-RMAP Integration Notes take these figures from
+sign-off's run on this layout (build/signoff/full-rmap_target), where the
+flow's own final stage above gives 3.341 and 4.233 ns of setup slack at tt
+and ff. Sign-off reads +3.42 ns at tt and +4.29 ns at ff, both on the path
+from the port ``sf1_tx_ready`` to ``u_reply.retire_count[5]``, a static drop
+of 0.44% on ``VPWR`` and 0.43% on ``VGND``, and 171.3 mW in all at tt on the
+bench workload, 97.3 mW of it in the SRAMs. The lines below are from each
+corner's timing facts and setup report, the drop analysis of each net, and
+the power and drop items and figures of report.json.
+
+::
+
+   timing/func/tt_025C_1v80/sta.tsv    worst  max  3.420214
+   timing/func/tt_025C_1v80/setup.rpt  Startpoint: sf1_tx_ready (input port clocked by clk)
+                                       Endpoint: u_reply.retire_count[5]$_DFF_PN0_
+                                         3.4202   slack (MET)
+   timing/func/ff_n40C_1v95/sta.tsv    worst  max  4.286871
+   timing/func/ff_n40C_1v95/setup.rpt  Startpoint: sf1_tx_ready (input port clocked by clk)
+                                       Endpoint: u_reply.retire_count[5]$_DFF_PN0_
+                                         4.2869   slack (MET)
+   ir/VPWR.log                         Worstcase IR drop: 7.85e-03 V
+                                       Percentage drop  : 0.44 %
+   ir/VGND.log                         Worstcase IR drop: 7.71e-03 V
+                                       Percentage drop  : 0.43 %
+   report.json  ir     drop/VPWR pass 0.43589 % (at most 3), 7.85 mV at u_pages.u_staging_sram_1.u_macro (1173.23, 1800.43)
+   report.json  ir     drop/VGND pass 0.42833 % (at most 3), 7.71 mV at u_pages.u_staging_sram_2.u_macro (1916.59, 1800.43)
+   report.json  power  total pass 171.3 mW on the run test=workload, mode func, corner tt_025C_1v80
+   report.json  power  note: the power of sky130_sram_2kbyte_1rw1r_32x512_8 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   report.json  figures  power_mw 171.2837823422427  macro_power_mw 97.3253568969667
+
+The SRAMs' 97.3 mW is 33.3 mW of their Liberty power on the workload (the
+eight SRAM rows of the power check's instance table) and 8 mW for each
+macro from the limits (``macro_mw``), so the power and the drop are
+estimates, as sign-off notes.
+
 Own checks (same make)
 ----------------------
 

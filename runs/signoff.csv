@@ -2,35 +2,35 @@ name,figure,value
 rmap_target,bench_ack_latency_cycles,4
 rmap_target,bench_rx_port_words_per_kcycle,982
 rmap_target,bench_tx_port_words_per_kcycle,985
-rmap_target,cell_area_um2,952425
+rmap_target,cell_area_um2,952336
 rmap_target,core_area_um2,6.23473e+06
 rmap_target,die_area_um2,6.36952e+06
 rmap_target,die_aspect_ratio,1.49841
 rmap_target,excepted_endpoints,328
 rmap_target,exceptions,15
-rmap_target,hold_slack_ns,0.049773
+rmap_target,hold_slack_ns,0.031069
 rmap_target,max_delays_ns,13.333
 rmap_target,period_ns,13.333
-rmap_target,power_mw,170.954
-rmap_target,setup_slack_ns,0.025605
+rmap_target,power_mw,171.284
+rmap_target,setup_slack_ns,0.09506
 rmap_target,synth_cells,76328
 rmap_target,timed_endpoints,60826
-rmap_target,wire_length_um,6.8092e+06
+rmap_target,wire_length_um,6.81235e+06
 rmap_target_eco,bench_ack_latency_cycles,4
 rmap_target_eco,bench_rx_port_words_per_kcycle,982
 rmap_target_eco,bench_tx_port_words_per_kcycle,989
-rmap_target_eco,cell_area_um2,951888
+rmap_target_eco,cell_area_um2,953063
 rmap_target_eco,core_area_um2,6.23473e+06
 rmap_target_eco,die_area_um2,6.36952e+06
 rmap_target_eco,die_aspect_ratio,1.49841
 rmap_target_eco,eco_cells,70
 rmap_target_eco,excepted_endpoints,328
 rmap_target_eco,exceptions,15
-rmap_target_eco,hold_slack_ns,0.045183
+rmap_target_eco,hold_slack_ns,0.031036
 rmap_target_eco,max_delays_ns,13.333
 rmap_target_eco,period_ns,13.333
-rmap_target_eco,power_mw,170.881
-rmap_target_eco,setup_slack_ns,0.018948
+rmap_target_eco,power_mw,171.196
+rmap_target_eco,setup_slack_ns,0.046308
 rmap_target_eco,synth_cells,76359
 rmap_target_eco,timed_endpoints,60836
-rmap_target_eco,wire_length_um,6.82242e+06
+rmap_target_eco,wire_length_um,6.82473e+06
