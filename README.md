@@ -17,7 +17,23 @@ the north, the read-ahead row in the south, and the logic in the central
 region between them, with the SpaceFibre pins on the west edge and the AXI4
 pins on the east edge. The grey lines are the met5 supply straps.
 
-**Both revisions are signed off and released.** Run 28 (the RTL of run
+## Releases
+
+| Release | Commit that rebuilds it | Contents | Status |
+|---|---|---|---|
+| 1.0 | fa8af5d | base revision (run 28) and ECO revision (run 29) | both signed off; `make signoff` from a clean checkout (run 30) |
+| 1.1 | not released | designed power grid, tree balanced at the tree stage, ECO that keeps the frozen wires, complete views | work on main, not signed off |
+
+To rebuild release 1.0, check out fa8af5d and run `make signoff` there. Its
+figures are the ones in the tables below.
+
+**Main is not signed off.** Main holds the work toward release 1.1. From
+the commit that adds this line, the flow lays a new power grid (Tanigawa-RMAP
+Floorplan, section 5), so `make signoff` on main builds a layout that is not
+release 1.0's and that has not passed sign-off. Its first run, run 31, is
+recorded in runs/ as far as it went.
+
+**Release 1.0: both revisions signed off.** Run 28 (the RTL of run
 15, flow at commit be684c9) went through `make signoff` from the cached
 repair round: the hold round with its second clock pass, the final stage,
 the GDS and the whole sign-off run, which ends in `SIGNOFF PASS
@@ -45,9 +61,10 @@ and ran its sign-off run (`SIGNOFF PASS rmap_target_eco: 31 passed; not
 applicable: lock, levels, faults`) and every ECO check, and ended with
 status 0; `make views views-eco` then wrote PASS 11 views for each
 revision. The lock is compared only inside the project's workspace, so it
-is not applicable in the clone; it passed in runs 28 and 29.
+is not applicable in the clone; it passed in runs 28 and 29. Commits after
+fa8af5d change the flow and the checks; they do not rebuild release 1.0.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Each figure names the run (runs/) and the commit that made it. Figures of
 run 28 come from the whole sign-off run and the own checks in `make
@@ -187,10 +204,22 @@ signoff` and `make release` run them one after the other.
 
 ## Open items
 
-Closed: both revisions are signed off and released (runs 28, 29 and 30,
-above). An item left open would stand in signoff/pending with its figure,
-cause and the attempts made; nothing is open, so the file is gone. Left
-weak or not run:
+Release 1.0 is closed: both revisions are signed off (runs 28, 29 and 30,
+above). Release 1.1 is open, and its items stand in signoff/pending with
+their figures while they are open:
+
+- Power grid: derived from the currents and laid by the flow (Tanigawa-RMAP
+  Floorplan, section 5), met5 supply pins at the west and east die edges;
+  its layout has not yet passed sign-off.
+- Current density: `make check-current` fails on release 1.0's layout
+  (run 28) at the via4 cuts on the SRAM rings (1.34 times the kit's limit),
+  which the new grid's three cuts address.
+- Clock tree balanced at the tree stage, aiming at 3.70 ns at ss: not built.
+- ECO that keeps every frozen wire: in work.
+- Hand-off views of the shift mode, netlist with supply connections and LEF
+  read back: in work.
+
+Left weak or not run in release 1.0:
 
 - The clock insertion delay at ss is met by 10 ps (3.790 ns, run 28), with
   117 sinks within 50 ps of the limit. The tree stage balances on global
