@@ -280,36 +280,62 @@ The block has eight scan chains. Chains 0 to 6 shift on ``clk`` and chain 7 on
 ``pclk``, and both clocks run at 25 MHz in shift. ``scan_en`` selects shift and
 ``scan_mode`` selects test mode. Both are 0 in functional use, where
 ``scan_out`` is held at 0 by ``scan_mode``, and ``scan_in`` must then be held
-low too, because the functional constraints take it as constant. The Liberty
-views are of the func mode, so the scan ports have no arcs there; shift is
-given by its SDC view. ``rst_n`` and ``presetn`` must be high while the chains
-shift.
+low too, because the functional constraints take it as constant. The scan
+ports have arcs only in the shift mode's Liberty views (section 8), which
+hold their 18 ns budgets at 40 ns clocks. ``rst_n`` and ``presetn`` must be
+high while the chains shift.
 
 8 Hand-off views
 ================
 
 ``make views`` writes the views below into ``build/rmap_target/views/`` from
-the final database, checks that each exists and is not empty, and reads each
-Liberty view back in a fresh session (about 5 minutes at ``make -j3``). The
-functional change revision's views come from ``make views-eco``, from its own
-build folder (``ECO_BUILD_DIR``).
+the final database, 15 files in all, and ``make views-eco`` writes the same
+set for the functional change revision into its own build folder. Every
+Liberty view is read back in a fresh session. Its file and library name must
+carry its mode and corner, and the ports that its mode constrains must have
+timing arcs. The abstract is read back against the die and the ports of the
+plain netlist, and every supply pin of every instance in the supply netlist
+must be connected (run 28: 545,659 instances, 1,040,004 connections to each
+of ``VPWR`` and ``VGND``). The abstract check also reports how far the met5
+shapes of each supply pin stay from each die edge, and ``VIEWS_EDGE_PINS``
+names the edges that they must reach. On run 28 the straps end 16.56 um
+inside the west and east edges, so none reaches an edge. ``make
+views-check-faults`` shows each of these checks failing on a damaged input.
 
-=============================  ===================================================================
-View                           Content
-=============================  ===================================================================
-``rmap_target.gds``            final layout, streamed from the final DEF
-``rmap_target.lef``            abstract (``write_abstract_lef -bloat_occupied_layers``): pins,
-                               met5 supply pins, obstructions on every layer
-``rmap_target_<corner>.lib``   timing model (``write_timing_model``) at ss_100C_1v60,
-                               tt_025C_1v80 and ff_n40C_1v95, each in a session of its own with
-                               only that corner's libraries and parasitics, from the func mode
-                               without a driving cell on the clocks
-``rmap_target.v``              final Verilog netlist, with fill and tap instances
-``rmap_target_<corner>.spef``  parasitics at each corner: the kit's OpenRCX rules (max, nom, min)
-                               and its via resistances, as sign-off extracts them
-``rmap_target_<mode>.sdc``     constraints of func and shift, as read on the final layout at all
-                               three corners and written with every name resolved
-=============================  ===================================================================
+The views of one revision are listed below.
+
+=================================  ==========================================  ==============================================
+View                               Content                                     Written by
+=================================  ==========================================  ==============================================
+``rmap_target.gds``                final layout                                copy of the GDS that ``flow/stream.py``
+                                                                               streams from the final DEF
+``rmap_target.lef``                abstract with pins, ``VPWR`` (USE POWER)    ``write_abstract_lef -bloat_occupied_layers``,
+                                   and ``VGND`` (USE GROUND) on met5, and      read back by ``flow/views_check_lef.tcl``
+                                   obstructions on every layer
+``rmap_target.v``                  final netlist without supplies, with fill   copy of the netlist of the final stage
+                                   and tap instances
+``rmap_target_pg.v``               final netlist with ``VPWR`` and ``VGND``    ``write_verilog -include_pwr_gnd``, checked
+                                   ports and the supply pins of every cell     by ``flow/views_check_supply.py``
+                                   and SRAM connected, for LVS
+``rmap_target_func_<corner>.lib``  timing model of the func mode at            ``write_timing_model``, one session per corner
+                                   ss_100C_1v60, tt_025C_1v80 and              with only its libraries and parasitics, from
+                                   ff_n40C_1v95, library                       the func SDC without a driving cell on the
+                                   ``rmap_target_func_<corner>``               clocks, read back by ``flow/views_check_lib.tcl``
+``rmap_target_shift_<corner>.lib`` timing model of the shift mode (40 ns       as the func models, from the shift SDC
+                                   clocks, ``scan_en`` and ``scan_mode`` at
+                                   1, 18 ns budgets on ``scan_in`` and
+                                   ``scan_out``), library
+                                   ``rmap_target_shift_<corner>``
+``rmap_target_<corner>.spef``      parasitics at each corner                   the kit's OpenRCX rules (max, nom, min) and
+                                                                               via resistances, as sign-off extracts them
+``rmap_target_<mode>.sdc``         constraints of func and shift               read on the final layout at all three corners
+                                                                               and written with every name resolved
+=================================  ==========================================  ==============================================
+
+The shift views also carry the functional ports' arcs, since their budgets
+apply in both modes. ``apb_addr[1:0]``, ``axi_araddr[3:0]`` and
+``axi_awaddr[3:0]`` have no arcs in either mode, because the first are not
+read and the others are constant.
 
 No port arc of the Liberty views passes through an SRAM. The SRAMs enter
 them only as loads of their clock leaves, taken from the typical view at

@@ -1,11 +1,12 @@
 # ==============================================================================
-# views_model.tcl : Liberty timing model of the block at one corner
+# views_model.tcl : Liberty timing model of the block, one mode and corner
 # ==============================================================================
 
-# One corner a session: with several loaded, a model takes the slow corner's
-# clock-to-output at the fast one too (signoff help closing). Only this
-# corner's cell library and the SRAM's view are read, with this corner's
-# parasitics and the func mode's constraints without a driver on the clocks.
+# One mode and corner a session: with several corners loaded, a model takes
+# the slow corner's clock-to-output at the fast one too (signoff help
+# closing). Only this corner's cell library and the SRAM's view are read, with
+# this corner's parasitics and the mode's constraints without a driver on the
+# clocks.
 
 set_thread_count $::env(NUM_THREADS)
 suppress_message STA 1212
@@ -30,7 +31,7 @@ sta::set_gated_clk_checks_enabled 1
 set_clock_latency -source 0 [all_clocks]
 
 # The clock ports must have no driver, or every arc carries its delay.
-set written [file join [file dirname $::env(OUTPUT)] sdc_$::env(CORNER).check]
+set written [file rootname $::env(REPORT)].sdc
 write_sdc -no_timestamp $written
 set handle [open $written r]
 set constraints [read $handle]
@@ -56,7 +57,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros {*}[get_cells [$inst getName]] }
 }
 set report [open $::env(REPORT).tmp w]
-puts $report "# Clock arrival at $::env(CORNER), ns, on [file tail $::env(SPEF)] of $::env(INPUT)"
+puts $report "# Clock arrival in $::env(MODE) at $::env(CORNER), ns, on [file tail $::env(SPEF)] of $::env(INPUT)"
 puts $report [format "%-6s %-10s %6s %8s %8s %8s" clock sinks count least mean most]
 foreach clock [all_clocks] {
     lassign [::clock_arrival::measure $clock] name pins means
@@ -88,6 +89,6 @@ file rename -force $::env(REPORT).tmp $::env(REPORT)
 # Model
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) -cell_name $::env(DESIGN) $::env(OUTPUT).tmp
+write_timing_model -library_name $::env(DESIGN)_$::env(MODE)_$::env(CORNER) -cell_name $::env(DESIGN) $::env(OUTPUT).tmp
 file rename -force $::env(OUTPUT).tmp $::env(OUTPUT)
-puts "views_model: $::env(CORNER) [file size $::env(OUTPUT)] bytes"
+puts "views_model: $::env(MODE) $::env(CORNER) [file size $::env(OUTPUT)] bytes"

@@ -1,0 +1,11 @@
+# ==============================================================================
+# block.def : die of the test block
+# ==============================================================================
+
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN block ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 120000 80000 ) ;
+END DESIGN
