@@ -2,16 +2,13 @@
 Tanigawa-RMAP Integration Notes
 ===============================
 
-**Status.** The clock arrival, power and IR drop figures below are of
-run 28 (commit be684c9), taken from its final database
-``build/rmap_target/6_final.odb``, from sign-off's run on it and from the
-hand-off views that ``make views`` wrote from it. The input loads and the
-pin table of section 4 are of run 28 too. The pin loads quoted in sections
-2 and 3 are of run 13 (commit f14fb71), and the pins and straps themselves
-have not moved since.
-The base revision of run 28 is signed off: sign-off passes (``SIGNOFF PASS
-rmap_target``) and so does every own check, the clock check included
-(section 2). Pin positions and supply straps are frozen with the outline.
+**Status.** These notes describe release 1.0. Its clock arrival, pin
+loads, power and IR drop figures are of run 28 (commit be684c9), taken from
+its final database, from sign-off's run on it and from the hand-off views
+that ``make views`` wrote from it. The base revision of run 28 is signed
+off: sign-off passes (``SIGNOFF PASS rmap_target``) and so does every own
+check, the clock check included (section 2). Pin positions are frozen with
+the outline. The supply straps of release 1.1 differ (section 6).
 Figures marked *(est.)* rest on the SRAMs' typical-only timing view.
 
 1 Block
@@ -35,45 +32,93 @@ edge.
 =========  =====================  ===================  =============================  ===============
 Clock      Source                 Frequency            Pin centre (section 4)         Pin load
 =========  =====================  ===================  =============================  ===============
-``clk``    chip clock generator   75 MHz, 25 MHz in    x = 36.11 um, y = 0, 36 um     13 fF
+``clk``    chip clock generator   75 MHz, 25 MHz in    x = 36.11 um, y = 0, 36 um     10 fF
                                   shift                from the southwest corner
-``pclk``   APB clock of the chip  25 MHz, also in      x = 41.63 um, y = 0            148 to 162 fF
+``pclk``   APB clock of the chip  25 MHz, also in      x = 41.63 um, y = 0            181 to 189 fF
                                   shift
 =========  =====================  ===================  =============================  ===============
 
-The port budgets of section 4 count from the mean clock arrival at the
-block's registers. The neighbours' trees (the memory controller's AXI flops,
-the lane controllers' virtual-channel flops, the APB interconnect) balance
-against that mean, given below for each corner. It is the arrival midway
-between early and late, from the block's Liberty views at each corner, which
-carry the least and most as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on the clock pins. Their parasitics are the same as
-sign-off's extraction of this layout.
+The insertion delay of ``clk`` is the arrival of its rising edge at a register
+or SRAM clock pin, on sign-off's parasitics of the corner, with the pin driven
+by a ``sky130_fd_sc_hd__clkbuf_8`` as the SDC specifies. Each sink counts
+midway between its early and late arrival. Sign-off derates every cell and net
+of the clock tree by 0.95 on the early path and 1.05 on the late one, so the
+midpoint equals the arrival without derates (3.790 ns at the latest sink at ss
+either way, run 28). The limits of the block are 3.8 ns of insertion delay and
+0.7 ns of skew at every corner, SRAM clock pins included.
 
-==============================  =====================  =====================  =====================
-Arrival (ns), run 28            ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
-==============================  =====================  =====================  =====================
-``clk`` mean, 13,933 registers  **3.52**               **1.97**               **1.29**
-``clk`` least to most           3.25 to 3.73           1.81 to 2.10           1.19 to 1.37
-``clk`` at 16 SRAM clock pins   3.32 to 3.55 *(est.)*  1.86 to 2.00           1.22 to 1.32 *(est.)*
-``pclk`` mean, 86 registers     0.68                   0.39                   0.27
-==============================  =====================  =====================  =====================
+The figures of run 28 are given below. The two derated rows are the arrivals
+that sign-off times with, the late one at the latest sink and the early one at
+the earliest sink.
 
-These rows are the clock arrival reports that ``make views`` writes beside
-each Liberty view (build/rmap_target/views_work), on the view's own SPEF,
-which the flow extracts with the kit's rules. At an SRAM clock pin the
-midpoint mixes in the falling edge, so its rising edge comes later. The
-project's clock check, reading the rising edge at every sink on sign-off's
-parasitics, gives 3.31 to 3.79 ns at ss (run 28); the rows above are the
-views' own figures and were not reconciled with it beyond that.
+=====================================  =======================  ==============  =======================
+Arrival (ns), run 28                   ss_100C_1v60             tt_025C_1v80    ff_n40C_1v95
+=====================================  =======================  ==============  =======================
+``clk`` latest sink                    **3.790**                **2.125**       **1.393**
+``clk`` earliest sink                  3.312                    1.838           1.212
+``clk`` skew                           0.478                    0.287           0.181
+``clk`` mean, 13,933 registers         3.582                    1.996           1.310
+``clk`` at 16 SRAM clock pins          3.374 to 3.608 *(est.)*  1.893 to 2.032  1.240 to 1.342 *(est.)*
+``clk`` latest sink, late derate       3.980                    2.232           1.462
+``clk`` earliest sink, early derate    3.147                    1.747           1.151
+``pclk`` mean, 86 registers            1.235                    0.713           0.477
+=====================================  =======================  ==============  =======================
 
-The limits of the block are 3.8 ns of ``clk`` insertion delay and 0.7 ns of
-skew at every corner, SRAM clock pins included. Run 28 meets both at every
-corner: 3.790 ns and 0.478 ns at ss, 2.125 ns and 0.287 ns at tt, 1.393 ns
-and 0.181 ns at ff, by the rising edge on sign-off's parasitics. The
-register mean, which the neighbours balance against, moved by 10 ps or
-less at each corner between runs 26 and 28; take the figures from the views
-of the delivered revision.
+The latest sink is ``u_window.entry_pages[98]`` at ss, behind a clock gate,
+and ``u_reply.place_reply_address[56]`` at tt and ff. The port budgets of
+section 4 count from the register mean, and the neighbours' trees (the memory
+controller's AXI flops, the lane controllers' virtual-channel flops, the APB
+interconnect) balance against it.
+
+The SDC's driver gives the ``clk`` pin a rising edge of 61 ps (20 to 80%) at
+ss, 36 ps at tt and 26 ps at ff, and its delay into the pin's load adds 32 ps,
+18 ps and 13 ps ahead of the root buffer. The latest sink is given below for a
+set transition at the pin in place of the driver, counted from the pin's own
+50% point.
+
+===========================  ============  ============  ============
+Transition at ``clk`` (ns)   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+===========================  ============  ============  ============
+0, ideal edge                3.732         2.095         1.373
+0.10                         3.777         2.131         1.400
+0.15                         3.800         2.147         1.410
+0.20                         3.823         2.163         1.417
+0.30                         3.865         2.192         1.430
+0.50                         3.949         2.230         1.438
+1.50                         4.248         2.343         1.428
+===========================  ============  ============  ============
+
+At ss the latest sink reaches 3.8 ns at 0.151 ns (run 28), so the chip's clock
+generator must deliver a transition of at most 0.15 ns at the ``clk`` pin.
+
+The Liberty views carry the arrival as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock pin, single values that do not change
+with the transition at the pin. The views are written without a driving cell
+on the clocks, so these values count from an ideal edge at the pin. They are
+lower than the figures above by 58 ps at ss, 30 ps at tt and 20 ps at ff at
+every ``clk`` sink alike, and by 0.56 ns, 0.32 ns and 0.21 ns for ``pclk``.
+The two are compared at ss below.
+
+========================================  ======  ======  ========  ==============  ===========
+Arrival at ss (ns), run 28                Latest  Mean    Earliest  SRAM pins       ``pclk``
+========================================  ======  ======  ========  ==============  ===========
+SDC's ``clkbuf_8`` on the clock pins      3.790   3.582   3.312     3.374 to 3.608  1.235
+Same SDC without the driver               3.732   3.524   3.254     3.316 to 3.550  0.675
+Liberty views and their arrival report    3.732   3.524   3.254     3.316 to 3.550  0.675
+========================================  ======  ======  ========  ==============  ===========
+
+The driver accounts for the whole difference. Of the 58 ps on ``clk``, 32 ps
+is the ``clkbuf_8``'s delay into the pin's load and 26 ps is the root buffer's
+slower response to the driver's 61 ps edge. The root's output edge is
+0.314 ns either way, so every later stage is unchanged. The ``pclk`` pin
+drives a 0.19 pF net, on which the ``clkbuf_8`` gives a 0.50 ns edge and
+takes 0.36 ns to the first buffer. Nothing else differs. The views' SPEF of
+each corner equals sign-off's extraction but for its header, both read the
+rising edge at every sink, SRAM clock pins included, and both take each sink
+midway between its derated early and late arrival. A chip that is timed with
+the views must add its own clock source's delay and edge at the pin, which
+for ``clk`` is about 45 ps per 0.1 ns of transition at ss, 36 ps at tt and
+27 ps at ff, as the table of transitions shows.
 
 3 Resets
 ========
@@ -84,7 +129,7 @@ each through its own two-flop synchronizer. Each must be held low for at least
 x = 38.87 um, beside ``clk``, and ``presetn`` at x = 44.39 um, both on the
 south edge. Only their wire delay to the synchronizers is bounded (13.333 ns,
 no hold check), which the models give as a setup arc to ``clk`` and ``pclk``.
-``rst_n`` loads its driver with 78 to 89 fF.
+``rst_n`` loads its driver with 78 to 87 fF (run 28).
 
 ``rst_n`` must be the core reset shared by the memory controller and the lane
 controllers' virtual-channel interfaces. A core reset then leaves no partial
@@ -271,7 +316,16 @@ From those points the block drops 0.44% on ``VPWR`` and 0.43% on ``VGND``
 (run 28) against a limit of 3% per rail, with each SRAM taken as 8 mW
 *(est.)*. The chip's own drop to the feed points adds to it, so the chip
 budget must leave the block its 3%. The block takes 171.3 mW at tt on the
-bench workload, 97.3 mW of it in the SRAMs *(est.)* (run 28).
+bench workload, 97.3 mW of it in the SRAMs *(est.)* (run 28). Fed from the
+west ends alone, run 28 drops 1.36% on ``VPWR`` and 1.33% on ``VGND``, so the
+block meets its limit without any feed on the east edge.
+
+From release 1.1 the met5 straps are 4.8 um wide at the same 27.2 um pitch
+and run to the west and east die edges (x = 0 and x = 3,089.36 um), where
+the LEF abstract shows them as pins, so the chip's grid joins them by
+abutment (Tanigawa-RMAP Floorplan, section 5). The west ends must be fed.
+The east edge abuts the memory controller, which may feed the same straps
+at x = 3,089.36 um but need not.
 
 7 Scan
 ======
@@ -304,33 +358,33 @@ views-check-faults`` shows each of these checks failing on a damaged input.
 
 The views of one revision are listed below.
 
-=================================  ==========================================  ==============================================
-View                               Content                                     Written by
-=================================  ==========================================  ==============================================
-``rmap_target.gds``                final layout                                copy of the GDS that ``flow/stream.py``
-                                                                               streams from the final DEF
-``rmap_target.lef``                abstract with pins, ``VPWR`` (USE POWER)    ``write_abstract_lef -bloat_occupied_layers``,
-                                   and ``VGND`` (USE GROUND) on met5, and      read back by ``flow/views_check_lef.tcl``
-                                   obstructions on every layer
-``rmap_target.v``                  final netlist without supplies, with fill   copy of the netlist of the final stage
-                                   and tap instances
-``rmap_target_pg.v``               final netlist with ``VPWR`` and ``VGND``    ``write_verilog -include_pwr_gnd``, checked
-                                   ports and the supply pins of every cell     by ``flow/views_check_supply.py``
-                                   and SRAM connected, for LVS
-``rmap_target_func_<corner>.lib``  timing model of the func mode at            ``write_timing_model``, one session per corner
-                                   ss_100C_1v60, tt_025C_1v80 and              with only its libraries and parasitics, from
-                                   ff_n40C_1v95, library                       the func SDC without a driving cell on the
-                                   ``rmap_target_func_<corner>``               clocks, read back by ``flow/views_check_lib.tcl``
-``rmap_target_shift_<corner>.lib`` timing model of the shift mode (40 ns       as the func models, from the shift SDC
-                                   clocks, ``scan_en`` and ``scan_mode`` at
-                                   1, 18 ns budgets on ``scan_in`` and
-                                   ``scan_out``), library
-                                   ``rmap_target_shift_<corner>``
-``rmap_target_<corner>.spef``      parasitics at each corner                   the kit's OpenRCX rules (max, nom, min) and
-                                                                               via resistances, as sign-off extracts them
-``rmap_target_<mode>.sdc``         constraints of func and shift               read on the final layout at all three corners
-                                                                               and written with every name resolved
-=================================  ==========================================  ==============================================
+====================================  ==========================================  ==============================================
+View                                  Content                                     Written by
+====================================  ==========================================  ==============================================
+``rmap_target.gds``                   final layout                                copy of the GDS that ``flow/stream.py``
+                                                                                  streams from the final DEF
+``rmap_target.lef``                   abstract with pins, ``VPWR`` (USE POWER)    ``write_abstract_lef -bloat_occupied_layers``,
+                                      and ``VGND`` (USE GROUND) on met5, and      read back by ``flow/views_check_lef.tcl``
+                                      obstructions on every layer
+``rmap_target.v``                     final netlist without supplies, with fill   copy of the netlist of the final stage
+                                      and tap instances
+``rmap_target_pg.v``                  final netlist with ``VPWR`` and ``VGND``    ``write_verilog -include_pwr_gnd``, checked
+                                      ports and the supply pins of every cell     by ``flow/views_check_supply.py``
+                                      and SRAM connected, for LVS
+``rmap_target_func_<corner>.lib``     timing model of the func mode at            ``write_timing_model``, one session per corner
+                                      ss_100C_1v60, tt_025C_1v80 and              with only its libraries and parasitics, from
+                                      ff_n40C_1v95, library                       the func SDC without a driving cell on the
+                                      ``rmap_target_func_<corner>``               clocks, read back by ``flow/views_check_lib.tcl``
+``rmap_target_shift_<corner>.lib``    timing model of the shift mode (40 ns       as the func models, from the shift SDC
+                                      clocks, ``scan_en`` and ``scan_mode`` at
+                                      1, 18 ns budgets on ``scan_in`` and
+                                      ``scan_out``), library
+                                      ``rmap_target_shift_<corner>``
+``rmap_target_<corner>.spef``         parasitics at each corner                   the kit's OpenRCX rules (max, nom, min) and
+                                                                                  via resistances, as sign-off extracts them
+``rmap_target_<mode>.sdc``            constraints of func and shift               read on the final layout at all three corners
+                                                                                  and written with every name resolved
+====================================  ==========================================  ==============================================
 
 The shift views also carry the functional ports' arcs, since their budgets
 apply in both modes. ``apb_addr[1:0]``, ``axi_araddr[3:0]`` and
