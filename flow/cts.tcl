@@ -56,6 +56,19 @@ proc bisect {items parts} {
     return [concat [bisect [lrange $items 0 $cut-1] $first] [bisect [lrange $items $cut end] [expr {$parts - $first}]]]
 }
 
+# A child node stands where its parent's position, held inside the box of
+# the child's sinks, puts it, so that every path from the tree's centre to a
+# sink runs the shortest way. At the weighted centres, a quarter's centre lay
+# 940 um west of the tree's centre with one of its sixteenths 475 um back
+# east (run 28), and the tree stage read 4.28 ns at ss against 3.69 ns this
+# way on the same placement (run 31).
+proc nearest_point {x y items} {
+    set xs [lmap entry $items { lindex $entry 1 }]
+    set ys [lmap entry $items { lindex $entry 2 }]
+    return [list [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
+                 [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]]
+}
+
 proc centre {items} {
     set x 0.0
     set y 0.0
@@ -256,7 +269,7 @@ proc grow {name input x y items fanouts} {
     set part 0
     foreach group $groups {
         if {![llength $group]} continue
-        lassign [centre $group] child_x child_y
+        lassign [nearest_point $x $y $group] child_x child_y
         set net [clock_buffer ${name}_$part $input $x $y]
         set count [repeaters_for $x $y $child_x $child_y $::tree_reach]
         set net [repeated_wire ${name}_$part $net $x $y $child_x $child_y $count]
