@@ -1,0 +1,121 @@
+==================================================
+31 Designed power grid and a tree of direct paths
+==================================================
+
+This run takes the RTL of run 15 and the flow of commit 415d568 from
+synthesis (cached) through global route, at eight threads, into a build
+folder of its own. It changes two things against release 1.0 (runs 18 to
+28): the power grid (commit 87f8f16) and the place of each clock tree node
+(commit 415d568). Both are judged at global route, before any detailed
+route.
+
+Power grid
+----------
+
+The grid of release 1.0 was the platform's stock grid: met4 straps of
+1.6 um every 27.14 um for each net and met5 straps of 1.6 um every 27.2 um,
+ending at the core edge. Sign-off's current files of run 28 showed one
+fault that no check had read (``make check-current``, new)::
+
+   check_current: FAIL VGND via4: 4 segments over the limit of 2.49 mA per cut
+       (90.5500, 432.4800) to (90.5500, 432.4800)  3.334 mA on 1 cut, ratio 1.339
+
+The cut is where a met5 strap crosses an SRAM's met4 ring near its centre,
+where sign-off feeds the SRAM's current in. Fed from the west ends alone the
+same cut carries 5.8 mA. The drop itself was far inside the limit, 0.44%
+fed at both ends and 1.36% from the west alone (sign-off's ``ir`` on run
+28's layout, both configurations).
+
+The new grid (Tanigawa-RMAP Floorplan, section 5) takes 4.8 um met5 straps
+at the same pitch, which hold three via4 cuts across a ring, run them to
+the west and east die edges as the supply pins, and sets the met4 pitch to
+an eighth of the macro pitch (92.92 um), with exactly one ``VPWR`` and one
+``VGND`` strap in each row opening::
+
+   pdn: met4 pitch 92.920 um, offset 18.400 um, pair span 48.06 um in a gap of 50.26 um
+
+Global placement read the freed tracks at once. Its routability loop ended
+after 9 iterations in place of 13 and inflated the cells by 8.0% in place
+of 15.0%.
+
+Clock tree
+----------
+
+Run 28's latest sink at ss was a balance delay behind a gate, and its
+slowest branch without one (3.774 ns) went 1,139 um west from the tree's
+centre to its quarter's weighted centre and then about 500 um back east
+(Tanigawa-RMAP Floorplan, section 6.2). Each node now stands at its
+parent's position held inside its own sinks' box, so that every path from
+the centre runs the shortest way (Floorplan, section 6.1). A trial of
+both trees on this run's placement read, at the tree stage on global
+routes at ss::
+
+   centre of weight:  cts: level 2 round 1, 10 units, target 4.283 ns, latest sink 4.283 ns
+   direct paths:      cts: level 2 round 1, 10 units, target 3.693 ns, latest sink 3.693 ns
+
+After balancing, the direct tree reads 3.063 to 3.816 ns at ss (skew
+0.752 ns), 1.713 to 2.072 ns at tt and 1.153 to 1.354 ns at ff. These are
+estimates on global routes, which read 0.5 ns above the routed layout in
+run 28 (4.309 ns at this stage, 3.790 ns at sign-off).
+
+Global route
+------------
+
+The global router met no overflow, with more tracks on every routing layer
+and less of them used::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            959247        388248           40.47%             0 /  0 /  0
+   met2            953666        273088           28.64%             0 /  0 /  0
+   met3            664973        230222           34.62%             0 /  0 /  0
+   met4            439986         30644            6.96%             0 /  0 /  0
+   Total          3017872        922202           30.56%             0 /  0 /  0
+
+The figures of the two grids are compared below, those of release 1.0
+from run 18's global route, on which runs 20 to 28 were built.
+
+==================================  ==============  ==============
+Figure                              Run 18          Run 31
+==================================  ==============  ==============
+Routing resource, all layers        2,813,305       3,017,872
+Usage                               33.88%          30.56%
+Wire length                         8,399,825 um    8,160,209 um
+Overflow                            0               0
+met4 tracks free, each row          289 of 350      325 of 350
+met2 tracks free, each row          609 of 704      664 of 704
+Setup at the tree stage, ss         -0.84 ns        -0.37 ns
+Setup at global route, ss           -0.06 ns        -0.14 ns
+Hold at global route                +0.03 ns        +0.04 ns
+Antenna nets after the stage        7               0
+==================================  ==============  ==============
+
+The nets whose global routes cross each row, counted from the guides at
+the middle of the row (met2 and met4), are listed below for the busiest
+openings. The other openings carry fewer than 50 nets in both runs.
+
+==========================  ======  ======  ===========================
+Opening                     Run 18  Run 31  Free met2 and met4, run 31
+==========================  ======  ======  ===========================
+Read-ahead gap 1            104     106     183 (run 18: 167)
+Read-ahead gap 3            103     72      183 (run 18: 167)
+Staging gap 2               82      81      183 (run 18: 167)
+==========================  ======  ======  ===========================
+
+.. image:: img/31_global_route.png
+
+The picture shows the placed cells of run 31 at global route, shaded by
+how full each 20 um bin is, with the SRAM rows, the soft-blocked openings
+and the pins.
+
+Verdict and what follows
+------------------------
+
+The grid and the tree pass the judgement at global route: no overflow,
+more free tracks in every opening, no antenna net, and setup within
+0.14 ns of met before the repair rounds, so the detailed route was started
+on this database (``make route`` at commit 415d568).
+
+Not run or not judged here: the routed layout, its repair and hold rounds,
+the clock figures on routed parasitics, the static drop and current
+density of the new grid (which need sign-off's run on a final layout),
+DRC and LVS.
