@@ -113,7 +113,7 @@ check-current-faults:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test ci: signoff-function signoff-early check-floorplan
+test ci: signoff-function signoff-early check-floorplan check-current-faults views-check-faults
 
 clean:
 	rm -rf $(BUILD_DIR) build/bench build/signoff

@@ -178,16 +178,18 @@ PDK is found through `$PDK_ROOT` and the flow's platform files through
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off of lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make test` | the CI test: sign-off of lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database, the floorplan check, and the current-density and view checks on their damaged inputs |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs the Murphi models of the transaction window (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `route_repair`, `route_hold`, `final`, `gds` | the flow stages, each saved as a database under build/rmap_target; `route_repair` trims the clock branches and repairs on the routed parasitics, `route_hold` makes a second clock pass on the repair round's extraction (trim, a feed for leaves 600 um or more from their driver, a buffer behind a late clock gate with a slow edge), repairs hold on the extracted routes (a second time where a corner is within 0.02 ns) and clears the last antenna pins |
-| `make views` | the hand-off views from the final database: GDS, LEF abstract, Liberty at ss, tt and ff (one session per corner), netlist, SPEF at each corner and SDC for each mode, under build/rmap_target/views; `make views-eco` writes the same from the ECO revision's final database under build/rmap_target_eco/views |
-| `make feed-points` | writes the static-drop feed points from the floorplan database, which sign-off compares with signoff/rmap_target.feeds.toml |
+| `make views` | the hand-off views from the final database: GDS, LEF abstract (read back against the die, the ports and the supply pins at the west and east edges), Liberty of the func and shift modes at ss, tt and ff (one session each), netlist, netlist with supply connections, SPEF at each corner and SDC for each mode, under build/rmap_target/views; `make views-eco` writes the same from the ECO revision's final database; `make views-check-faults` shows each view check failing on a damaged input |
+| `make feed-points`, `feed-points-west` | write the static-drop feed points from the floorplan database at both ends of every met5 strap, or at the west ends alone, which sign-off compares with signoff/rmap_target.feeds.toml and signoff/rmap_target_west.feeds.toml |
+| `make check-current`, `check-current-faults` | every segment and via of sign-off's current files against the kit's current-density limits, and the same check on damaged inputs |
+| `make floorplan-tables`, `pin-table`, `pin-loads` | write the tables of the Tanigawa-RMAP Floorplan and Integration Notes from the final database, and measure the input loads on sign-off's parasitics |
 | `make scan-sim`, `make check-clock` | the scan shift simulation of the final netlist and the clock tree measure at every corner and mode |
 | `make xcheck`, `make xcheck-final` | four-state simulation after reset of the synthesized and of the routed netlist |
 | `make check-utilization` | the floorplan check, with the utilization of cells and SRAMs over the core, on the final database |
-| `make signoff-base` | builds the base GDS, runs `signoff run` in both modes at all three corners, then every check above on the final views |
+| `make signoff-base` | builds the base GDS, runs `signoff run` in both modes at all three corners, then the own checks on the final layout: scan shift, four-state, clock, floorplan and utilization, current density |
 | `make signoff` | `make signoff-base`, then `make eco-signoff` and `make eco-checks`: both revisions, each with its own checks |
 | `make release`, `release-base`, `release-eco` | `signoff run --release` (the release bars, nothing open) on each revision's final database, each in its own output folder |
 | `make eco-sources`, `make eco-bench` | apply eco/rtl.patch and eco/tb.patch to copies under build/eco/src, and run the ECO revision's bench: the base runs and the runs of the read-reserve rule |
