@@ -107,15 +107,59 @@ The picture shows the placed cells of run 31 at global route, shaded by
 how full each 20 um bin is, with the SRAM rows, the soft-blocked openings
 and the pins.
 
-Verdict and what follows
-------------------------
-
-The grid and the tree pass the judgement at global route: no overflow,
+The grid and the tree passed the judgement at global route: no overflow,
 more free tracks in every opening, no antenna net, and setup within
 0.14 ns of met before the repair rounds, so the detailed route was started
 on this database (``make route`` at commit 415d568).
 
-Not run or not judged here: the routed layout, its repair and hold rounds,
-the clock figures on routed parasitics, the static drop and current
+Detailed route
+--------------
+
+The router converged as on run 18's global routes, somewhat faster, and
+ended clean in 51 minutes at eight threads::
+
+   [INFO DRT-0267] cpu time = 06:04:24, elapsed time = 00:51:34, memory = 6075.70 (MB), peak = 6266.93 (MB)
+   routed slow    setup   0.142 ns  hold   0.339 ns  slew   0  cap   0
+   routed typical setup   2.842 ns  hold   0.113 ns  slew   0  cap   0
+   routed fast    setup   3.884 ns  hold   0.035 ns  slew   0  cap   0
+
+==================================  ==============  ==============
+Figure, detailed route              Run 20          Run 31
+==================================  ==============  ==============
+Violations after iteration 0        99,740          89,794
+Violations after iteration 1        79,530          73,174
+Violations after iteration 2        73,395          69,604
+Violations after iteration 3        14,432          12,388
+Violations at the end               0               0
+Wire length                         6,804,613 um    6,558,160 um
+Setup, ss (flow's extraction)       +0.251 ns       +0.142 ns
+Hold, ff (flow's extraction)        +0.017 ns       +0.035 ns
+Slew violations, ss                 3               0
+Antenna nets before the repair      211             169
+==================================  ==============  ==============
+
+The project's clock check on the routed database with the flow's
+extraction (``make check-clock`` with the route stage's SPEF files) reads
+the tree below. The tree stage had estimated 3.816 ns at ss, 0.221 ns above
+the routed figure, so the tree stage still does not agree with the routes
+within the 30 ps that the tree should be balanced to.
+
+=======  ======  ========  ========  ======  ==========  ========================================
+Corner   Sinks   Earliest  Latest    Skew    Limit       Latest sink
+=======  ======  ========  ========  ======  ==========  ========================================
+ss       13,949  2.941 ns  3.595 ns  0.653   3.8, 0.7    ``u_window.entry_reply_address[556]``
+tt       13,949  1.663 ns  2.006 ns  0.342   skew 0.7    ``u_window.state[0]``
+ff       13,949  1.097 ns  1.308 ns  0.211   skew 0.7    ``u_window.state[0]``
+=======  ======  ========  ========  ======  ==========  ========================================
+
+The latest sink at ss is 0.195 ns earlier than run 28's 3.790 ns and below
+the aim of 3.70 ns, but the skew at ss (0.653 ns) is within 47 ps of its
+limit, because balancing on the estimates lifted the early branches less
+than the routes lowered the late ones. The clock-pin slew at tt is 112 ps
+at worst, against 150 ps.
+
+The repair round (``make route_hold``) was started on this database.
+
+Not run or not judged here: the final stage, the static drop and current
 density of the new grid (which need sign-off's run on a final layout),
 DRC and LVS.
