@@ -207,19 +207,19 @@ signoff` and `make release` run them one after the other.
 ## Open items
 
 Release 1.0 is closed: both revisions are signed off (runs 28, 29 and 30,
-above). Release 1.1 is open, and its items stand in signoff/pending with
-their figures while they are open:
+above). Release 1.1 is open. What main holds toward it, and what is still
+open, is listed below with the run that gave each figure.
 
-- Power grid: derived from the currents and laid by the flow (Tanigawa-RMAP
-  Floorplan, section 5), met5 supply pins at the west and east die edges;
-  its layout has not yet passed sign-off.
-- Current density: `make check-current` fails on release 1.0's layout
-  (run 28) at the via4 cuts on the SRAM rings (1.34 times the kit's limit),
-  which the new grid's three cuts address.
-- Clock tree balanced at the tree stage, aiming at 3.70 ns at ss: not built.
-- ECO that keeps every frozen wire: in work.
-- Hand-off views of the shift mode, netlist with supply connections and LEF
-  read back: in work.
+| Item | State on main | Figures |
+|---|---|---|
+| Power grid derived from the currents, supply pins at the die edge | laid by the flow (Tanigawa-RMAP Floorplan, section 5); met5 4.8 um straps reach the west and east edges | run 31: no global-route overflow, 3,017,872 routing resources against 2,813,305, met4 tracks free at each row 325 of 350 against 289 |
+| Current density | `make check-current` on sign-off's current files, in `make signoff-base`, and `make check-current-faults` | fails on release 1.0's layout (run 28): via4 at an SRAM ring 1.34 times the limit; not yet run on the new grid's layout |
+| Static drop from the west ends and from both ends | `signoff/rmap_target_west.toml` beside the base configuration | run 28's layout: 1.36% west only, 0.44% both ends; not yet run on the new grid's layout |
+| Clock tree | each node at its parent held inside its sinks' box (Floorplan, section 6.1) | run 31: tree stage 3.816 ns at ss, routed 3.595 ns with skew 0.653 ns on the flow's extraction; not yet on sign-off's parasitics; the tree stage still balances on global routes and reads 0.22 ns above the routes |
+| ECO that keeps the frozen wires | in work | release 1.0's ECO lays the five trunk nets again |
+| Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | PASS 15 views on runs 28 and 29 (without the edge requirement) |
+| Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2), input loads of run 28 | regenerated from run 28's layout; to be regenerated from release 1.1's |
+| Release 1.1 | not built | needs the base through sign-off, the ECO laid on it, `make signoff` from an empty build folder and `signoff run --release` on both |
 
 Left weak or not run in release 1.0:
 
