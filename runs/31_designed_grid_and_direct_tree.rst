@@ -158,8 +158,52 @@ limit, because balancing on the estimates lifted the early branches less
 than the routes lowered the late ones. The clock-pin slew at tt is 112 ps
 at worst, against 150 ps.
 
-The repair round (``make route_hold``) was started on this database.
+Repair round
+------------
 
-Not run or not judged here: the final stage, the static drop and current
-density of the new grid (which need sign-off's run on a final layout),
-DRC and LVS.
+The repair round took 49 minutes. Its clock trim found nothing to take
+out, since no branch was later than 3.65 ns, but the round still removed
+and laid again the five trunk nets, as every repair and hold round does
+(Tanigawa-RMAP Floorplan, section 6.4)::
+
+   clock_trim: 0 balance delays removed (0.00 ns in all); latest sink at ss 3.595 -> 3.595 ns, earliest 2.941 -> 2.941 ns, before any feed (estimate)
+   route_repair: wires of 5 nets removed
+   antennas: round 1 added 208 diodes and 9 SRAM pin buffers, left 12 of 170 nets
+   antennas: round 3 added 3 diodes and 0 SRAM pin buffers, left 2 of 2 nets
+   after slow    setup   0.147 ns  hold   0.320 ns  slew   0  cap   0
+   after fast    setup   3.886 ns  hold   0.036 ns  slew   0  cap   0
+
+On the round's own extraction the clock check fails at ss on skew::
+
+   check_clock: ss_100C_1v60 func clk     13949     16      2.942      3.654      3.364      0.712  u_window.entry_reply_address[1149]$_DFF_P_/CLK
+   check_clock: FAIL ss_100C_1v60 func: clk skew 0.712 ns over 0.7 ns
+
+The latest sink moved from 3.595 to 3.654 ns with the trunks laid again and
+the diodes on clock nets, and the earliest sink stayed at 2.942 ns in the
+south tree. The tree stage lifts the early branches to a target read on
+global routes (3.693 ns), which the routes then undercut by 0.12 ns for
+the south tree and by 0.22 ns for the central one, so the skew that the
+estimates showed as balanced opens up once routed. The fix belongs at the
+tree stage: balance on routes that the later stages keep, or at least on
+estimates that agree with them, and keep the trunks' wires through the
+repair and hold rounds.
+
+Hold round stop
+---------------
+
+The hold round stopped four times on the same pin::
+
+   [ERROR DRT-1231] Pin range_limit\[34\]$_DFF_PN0_/RESET_B does not have access point
+   Error: route_hold.tcl, 192 DRT-1231: nets net318 listed in build/rmap_v11/5_3_route_hold.odb.access_nets; the stage runs again with their wires removed
+   5_3_route_hold: run 3 stopped on DRT-1231, 3 nets listed in build/rmap_v11/5_3_route_hold.odb.access_nets, running again
+
+The flop stands where it stood in the detailed route and the repair round,
+which passed its pin access. Removing the reset net's wires does not free
+the pin, and ``flow/run_again.sh`` took the same net, listed again, as a
+new one, so it ran the stage four times in vain. The cause in the hold
+round (a new neighbour from hold repair is the first suspect) was not
+found in this run.
+
+Not run or not judged here: the hold round, the final stage, the static
+drop and current density of the new grid (which need sign-off's run on a
+final layout), DRC and LVS.
