@@ -325,7 +325,10 @@ and run to the west and east die edges (x = 0 and x = 3,089.36 um), where
 the LEF abstract shows them as pins, so the chip's grid joins them by
 abutment (Tanigawa-RMAP Floorplan, section 5). The west ends must be fed.
 The east edge abuts the memory controller, which may feed the same straps
-at x = 3,089.36 um but need not.
+at x = 3,089.36 um but need not. On run 31's layout with this grid the
+block drops 0.25% fed at both ends and 0.67% fed from the west ends alone,
+and no strap or via is over the kit's current-density limit in either case
+(Tanigawa-RMAP Floorplan, section 5.5).
 
 7 Scan
 ======

@@ -204,6 +204,23 @@ new one, so it ran the stage four times in vain. The cause in the hold
 round (a new neighbour from hold repair is the first suspect) was not
 found in this run.
 
-Not run or not judged here: the hold round, the final stage, the static
-drop and current density of the new grid (which need sign-off's run on a
-final layout), DRC and LVS.
+Static drop and current density
+-------------------------------
+
+Sign-off's ``ir`` check ran on the repair round's database in both
+configurations (``--only ir``, 493 and 504 s), and ``make check-current``
+read its current files::
+
+   rmap_target:       PASS  ir  2 of 2 items passed   VPWR 0.25 %, VGND 0.25 %
+   rmap_target_west:  PASS  ir  2 of 2 items passed   VPWR 0.67 %, VGND 0.65 %
+   VGND  via4   (2999.2700, 432.4800) to (2995.0000, 432.4800)    4.527     3 cuts    1.509   2.49  0.606     0
+   VGND  via4   (90.5500, 432.4800) to (90.5500, 432.4800)      6.244     3 cuts    2.081   2.49  0.836     0
+   check_current: PASS
+
+The three cuts at each SRAM ring carry the current that one cut carried in
+run 28 (3.334 mA, 1.34 times the limit), and the west-only drop is half of
+run 28's. The database has no fill and two nets over the antenna ratio,
+neither of which changes the grid's currents.
+
+Not run or not judged here: the hold round, the final stage, DRC and LVS,
+and every other sign-off check.

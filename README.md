@@ -213,13 +213,14 @@ open, is listed below with the run that gave each figure.
 | Item | State on main | Figures |
 |---|---|---|
 | Power grid derived from the currents, supply pins at the die edge | laid by the flow (Tanigawa-RMAP Floorplan, section 5); met5 4.8 um straps reach the west and east edges | run 31: no global-route overflow, 3,017,872 routing resources against 2,813,305, met4 tracks free at each row 325 of 350 against 289 |
-| Current density | `make check-current` on sign-off's current files, in `make signoff-base`, and `make check-current-faults` | fails on release 1.0's layout (run 28): via4 at an SRAM ring 1.34 times the limit; not yet run on the new grid's layout |
-| Static drop from the west ends and from both ends | `signoff/rmap_target_west.toml` beside the base configuration | run 28's layout: 1.36% west only, 0.44% both ends; not yet run on the new grid's layout |
-| Clock tree | each node at its parent held inside its sinks' box (Floorplan, section 6.1) | run 31: tree stage 3.816 ns at ss, routed 3.595 ns with skew 0.653 ns on the flow's extraction; not yet on sign-off's parasitics; the tree stage still balances on global routes and reads 0.22 ns above the routes |
+| Current density | `make check-current` on sign-off's current files, in `make signoff-base`, and `make check-current-faults` | run 31's repair round: passes, worst via4 cut 0.61 of the limit (0.84 fed from the west only); release 1.0's layout (run 28) fails at 1.34 |
+| Static drop from the west ends and from both ends | `signoff/rmap_target_west.toml` beside the base configuration | run 31's repair round, sign-off's `ir`: 0.67% west only, 0.25% both ends (run 28: 1.36% and 0.44%) |
+| Clock tree | each node at its parent held inside its sinks' box (Floorplan, section 6.1) | run 31: tree stage 3.816 ns at ss; routed 3.595 ns (skew 0.653 ns), after the repair round 3.654 ns with skew 0.712 ns, over 0.7 ns (signoff/pending), on the flow's extraction; the tree stage still balances on global routes, which read 0.22 ns above the routes |
 | ECO that keeps the frozen wires | in work | release 1.0's ECO lays the five trunk nets again |
 | Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | PASS 15 views on runs 28 and 29 (without the edge requirement) |
 | Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2), input loads of run 28 | regenerated from run 28's layout; to be regenerated from release 1.1's |
-| Release 1.1 | not built | needs the base through sign-off, the ECO laid on it, `make signoff` from an empty build folder and `signoff run --release` on both |
+| Base layout of main | run 31 stops in the hold round (DRT-1231 at `range_limit[34]/RESET_B`, four times) | `make signoff` on main does not reach the GDS |
+| Release 1.1 | not built | needs the tree balanced on kept routes, the base through sign-off, the ECO laid on it, `make signoff` from an empty build folder and `signoff run --release` on both |
 
 Left weak or not run in release 1.0:
 
