@@ -168,14 +168,14 @@ ECO_BASE_SPEFS := $(foreach corner,slow typical fast,$(ECO_BASE)/6_final_$(corne
 $(ECO_BASE_SPEFS): $(ECO_BASE)/6_final.odb
 
 $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_edits.tcl eco/eco_layout.tcl $(ECO_SRAM_LEF) $(ECO_SRAM_LIB) $(ECO_BASE_CHAINS) \
-                          $(ECO_BASE_SPEFS) $(FLOW_COMMON) flow/route_settings.tcl flow/route_common.tcl flow/run_again.sh $(SDC_FILES)
+                          $(ECO_BASE_SPEFS) $(FLOW_COMMON) flow/route_settings.tcl flow/route_common.tcl flow/route_check.tcl flow/run_again.sh $(SDC_FILES)
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	sh flow/run_again.sh $@ $(ECO_BUILD)/logs/eco_layout.log env $(ECO_FLOW_ENV) INPUT=$(ECO_BASE)/6_final.odb OUTPUT=$@ EDITS=$< \
 	    CHAINS=$(ECO_BASE_CHAINS) CHAINS_OUT=$(ECO_BUILD)/reports/scan_chains.txt $(OPENROAD) eco/eco_layout.tcl
 	@grep '^eco_layout:' $(ECO_BUILD)/logs/eco_layout.log | grep -v ' from its mean'
 
 # fill and views, by the base's final stage
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_route.odb flow/final.tcl
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_route.odb flow/final.tcl flow/route_common.tcl flow/route_check.tcl
 	$(ECO_FLOW_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/final.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/logs/6_final.log; exit 1; }
 
@@ -202,12 +202,12 @@ eco-final:  $(ECO_BUILD)/6_final.odb
 eco: eco-synth eco-gds
 
 # The whole sign-off run of the ECO revision, with the frozen layout compared
-# against the base's final database.
-# The whole run's folder; eco-check-clock reads its parasitics.
-ECO_SIGNOFF_OUT := build/signoff/full-rmap_target_eco
+# against the base's final database. Its folder follows the build folder, and
+# eco-check-clock reads its parasitics.
+ECO_SIGNOFF_OUT ?= build/signoff/full-$(notdir $(ECO_BUILD))
 
 eco-signoff: eco
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT)
+	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(ECO_BUILD) -D base=$(ECO_BASE) --out $(ECO_SIGNOFF_OUT)
 
 # ------------------------------------------------------------------------------
 # Checks of the ECO layout
@@ -215,9 +215,9 @@ eco-signoff: eco
 
 ECO_FAULTS := $(ECO_BUILD)/faults
 
-.PHONY: eco-compare eco-scan-sim eco-check-faults eco-check-clock eco-checks
+.PHONY: eco-compare eco-scan-sim eco-check-faults eco-check-clock eco-xcheck eco-check-utilization eco-checks
 
-# cells added or moved, clock tree and the new flops' leaves
+# cells added or moved, clock tree, the new flops' leaves and the wires
 eco-compare: $(ECO_BUILD)/6_final.odb
 	python3 scripts/eco_compare.py --base-def $(ECO_BASE)/6_final.def --base-netlist $(ECO_BASE)/6_final.v \
 	    --eco-def $(ECO_BUILD)/6_final.def --eco-netlist $(ECO_BUILD)/6_final.v --limit 250 --flops 2
@@ -240,6 +240,7 @@ ECO_COMPARE_BASE := python3 scripts/eco_compare.py --base-def $(ECO_BASE)/6_fina
 eco-check-faults: $(ECO_BUILD)/6_final.odb
 	python3 scripts/eco_faults.py --def $(ECO_BUILD)/6_final.def --netlist $(ECO_BUILD)/6_final.v --out $(ECO_FAULTS)
 	$(call expect_failure,$(ECO_COMPARE_BASE) --eco-def $(ECO_FAULTS)/moved.def --eco-netlist $(ECO_BUILD)/6_final.v,moved_cells,over the limit)
+	$(call expect_failure,$(ECO_COMPARE_BASE) --eco-def $(ECO_FAULTS)/moved_wire.def --eco-netlist $(ECO_BUILD)/6_final.v,moved_wire,wire of clock net clk_root_net differs)
 	$(call expect_failure,$(ECO_COMPARE_BASE) --eco-def $(ECO_BUILD)/6_final.def --eco-netlist $(ECO_FAULTS)/stray_clock.v,stray_clock,no clock net of the base)
 	$(call expect_failure,$(ECO_COMPARE_BASE) --eco-def $(ECO_BUILD)/6_final.def --eco-netlist $(ECO_FAULTS)/other_leaf.v,other_leaf,lost)
 	$(call expect_failure,python3 scripts/scan_sim.py --netlist $(ECO_FAULTS)/unstitched.v --chains $(ECO_BUILD)/reports/scan_chains.txt --work $(ECO_FAULTS)/scan_unstitched,unstitched_flop,chains lost bits)
@@ -252,4 +253,14 @@ eco-check-clock: $(ECO_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory check-clock BUILD_DIR=$(ECO_BUILD) \
 	    CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/CORNER.spef
 
-eco-checks: eco-compare eco-scan-sim eco-check-faults eco-check-clock
+# four-state simulation of the routed netlist
+eco-xcheck: $(ECO_BUILD)/6_final.odb
+	$(call run_xcheck,$(ECO_BUILD)/6_final.v,eco-$(notdir $(ECO_BUILD)))
+
+# floorplan and utilization targets on the final database
+eco-check-utilization: $(ECO_BUILD)/6_final.odb
+	INPUT=$< openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(ECO_BUILD)/logs/check_utilization.log 2>&1 || { cat $(ECO_BUILD)/logs/check_utilization.log; exit 1; }
+	grep "^check_floorplan:" $(ECO_BUILD)/logs/check_utilization.log
+
+eco-checks: eco-compare eco-scan-sim eco-check-faults eco-xcheck eco-check-utilization eco-check-clock

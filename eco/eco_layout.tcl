@@ -7,6 +7,7 @@ set eco_dir [file dirname [file normalize [info script]]]
 source [file join [file dirname $eco_dir] flow load.tcl]
 source [file join $flow_dir route_settings.tcl]
 source [file join $flow_dir route_common.tcl]
+source [file join $flow_dir route_check.tcl]
 load_stage $::env(INPUT)
 
 set block [ord::get_db_block]
@@ -301,12 +302,43 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
+proc clock_nets {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] eq "CLOCK"} { lappend nets $net }
+    }
+    return $nets
+}
+
+# The clock wires are held through the detailed route (Routing, below), so
+# new cells are kept off their shapes on li1 and met1 by placement blockages
+# while they are legalized. A cell under a held wire leaves shorts that the
+# router cannot clear: in run 32, with every routed net held, 104 violations
+# (81 shorts on met1) were left after 14 iterations, when it was stopped.
+proc block_clock_sites {} {
+    set blockages {}
+    foreach net [clock_nets] {
+        if {[$net getWire] eq "NULL"} continue
+        foreach rect [wire_rects [$net getWire]] {
+            lassign $rect shape layer x0 y0 x1 y1
+            if {$layer in {li1 met1}} { lappend blockages [odb::dbBlockage_create $::block $x0 $y0 $x1 $y1] }
+        }
+    }
+    return $blockages
+}
+
+proc clear_blockages {blockages} {
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+}
+
 # Every other cell is locked, so that only the new ones are legalized.
 proc legalize {} {
     set locked [lock_others $::new_insts]
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
+set clock_sites [block_clock_sites]
+utl::report "eco_layout: [llength $clock_sites] clock wire shapes kept clear of new cells"
 legalize
 
 # ------------------------------------------------------------------------------
@@ -587,6 +619,7 @@ foreach inst $new_insts {
         [[$inst getMaster] getName] [expr {$placed_x / 1000.0}] [expr {$placed_y / 1000.0}] \
         [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / 1000.0}]]
 }
+clear_blockages $clock_sites
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
@@ -604,18 +637,23 @@ proc destroy_wires {nets} {
     return $destroyed
 }
 
+# The clock wires of the base are held through the detailed route
+# (flow/route_common.tcl). Other nets may still be moved by the router where
+# a new cell or route needs their place.
 proc route_round {round} {
+    set held [hold_wires [clock_nets]]
     route_detailed eco_route_drc_$round.rpt
+    release_wires $held
 }
 
-# The first ECO round left clk_root_net open at clk_delay_16/A (sign-off
-# routing), a net that it had not touched, and run 18's base came with
-# clk_south_head_net open from its repair round (DRT-0206 here), so every net
-# under a non-default rule is routed again whole.
-set touched [lsort -unique [concat $touched [trunk_nets] [access_nets]]]
+# Only the changed nets lose their wires. With congestion allowed, the
+# incremental global route reroutes those nets alone: otherwise it removes
+# the wires of every net that crosses an overflowed cell and routes them
+# again.
+set touched [lsort -unique [concat $touched [access_nets]]]
 set destroyed [destroy_wires $touched]
 utl::report "eco_layout: [llength $new_insts] cells added, wires of $destroyed nets removed"
-global_route -end_incremental -congestion_report_file [file join $::env(REPORT_DIR) eco_congestion.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $::env(REPORT_DIR) eco_congestion.rpt]
 route_round 0
 
 # ------------------------------------------------------------------------------
@@ -656,11 +694,13 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     global_connect
     set locked [lock_others $added]
+    set clock_sites [block_clock_sites]
     detailed_placement
+    clear_blockages $clock_sites
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
     destroy_wires $violators
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     route_round $round
     set diodes [concat $diodes $added]
 }
@@ -669,4 +709,8 @@ utl::report "eco_layout: [llength $diodes] diodes added"
 report_to eco_antennas.txt {
     check_antennas -verbose
 }
+
+set open [open_nets [trunk_nets]]
+if {[dict size $open]} { error "eco_layout: clock trunks left open: $open" }
+require_routed eco_layout
 write_stage $::env(OUTPUT)

@@ -12,21 +12,36 @@ load_stage $::env(INPUT)
 # Clock trunks
 # ------------------------------------------------------------------------------
 
-# The repair round's incremental routes move clock trunks that they were not
-# asked to route: in run 18 they left clk_south_head_net open (sign-off's
-# routing and parasitics checks; the ECO's router stopped on it with
-# DRT-0206), as an ECO round had left clk_root_net. The nets under a
-# non-default rule (the spine, the root and the south feed) are therefore
-# routed again whole before fill.
+# In run 18 the repair round's detailed route left clk_south_head_net open
+# at its driver, a net that it had not been asked to route: the router rips
+# up trunks that it reads at the wrong width (flow/route_common.tcl). A trunk
+# whose wire joins its pins is therefore kept as it is. Only an open trunk,
+# or a net listed by an earlier run of the stage, is routed again, with
+# every other wire held. The ECO's database has no guides for its routed
+# nets, so such a net is routed globally first.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-set trunks [concat [trunk_nets] [access_nets]]
-global_route -start_incremental
-foreach net $trunks {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+set open [open_nets [trunk_nets]]
+set again [concat [lmap name [dict keys $open] { [ord::get_db_block] findNet $name }] [access_nets]]
+if {[llength $again]} {
+    puts "final: open trunks: $open"
+    global_route -start_incremental
+    foreach net $again {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -allow_congestion
+    set unguided 0
+    foreach net $again {
+        if {![llength [$net getGuides]]} { incr unguided }
+    }
+    if {$unguided} { global_route -allow_congestion }
+    set held [hold_wires [[ord::get_db_block] getNets]]
+    route_detailed 6_trunks_drc.rpt
+    release_wires $held
+    puts "final: [llength $again] nets routed again: [join [lmap net $again { $net getName }]]"
+    set open [open_nets [trunk_nets]]
+    if {[dict size $open]} { error "final: clock trunks still open: $open" }
 }
-global_route -end_incremental
-route_detailed 6_trunks_drc.rpt
-puts "final: [llength $trunks] nets under a non-default rule routed again: [join [lmap net $trunks { $net getName }]]"
+utl::report "final: [llength [trunk_nets]] clock trunks whole, [llength $again] nets routed again"
 utl::report "final: [check_antennas] nets over the antenna ratio"
 require_routed final
 

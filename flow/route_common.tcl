@@ -13,15 +13,146 @@
 set route_iterations 64
 
 # The clock trunks: the nets under a non-default rule (the root, the spine
-# and the south feed). Incremental routes move them without being asked, and
-# left clk_south_head_net open after run 18's repair round, so the final
-# stage and the ECO layout route them again whole.
+# and the south feed).
 proc trunk_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getNonDefaultRule] ne "NULL"} { lappend nets $net }
     }
     return $nets
+}
+
+# ------------------------------------------------------------------------------
+# Kept wires
+# ------------------------------------------------------------------------------
+
+# The detailed router reads a routed wire back at its layer's default width,
+# not at the width of the net's rule. The staggered double-width runs of a
+# trunk then look like single-width wires too close together: on run 28's
+# final database, with nothing changed, it reported 303 spacing violations
+# (285 within a trunk), and from its fourth iteration it ripped the trunks up
+# and laid them again, leaving clk_spine_r1_net and clk_south_head_net open
+# (run 32). It also removes every wire and writes each net back, and gives
+# the trunks' default-width pieces at the pins the rule's width.
+#
+# So around a detailed route on a routed database the wires that must stay
+# are held: those of the trunks and of the nets given. A trunk becomes a
+# special net, which the router neither routes nor writes back. Its wire is
+# taken off it meanwhile, since the router removes every wire that it finds,
+# and a copy of its shapes as special wiring keeps the new routes clear of
+# it. Every other held net loses its guides, since the router rips up no net
+# without guides, and is written back as it was read. The guides are not
+# restored.
+proc hold_wires {nets} {
+    set chosen {}
+    foreach net $nets { dict set chosen $net 1 }
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set trunk [expr {[$net getNonDefaultRule] ne "NULL"}]
+        if {!$trunk && ![dict exists $chosen $net]} continue
+        $net clearGuides
+        if {!$trunk} continue
+        set wire [$net getWire]
+        copy_to_special_wire $net
+        $wire detach
+        $net setSpecial
+        lappend held [list $net $wire]
+    }
+    return $held
+}
+
+proc release_wires {held} {
+    foreach pair $held {
+        lassign $pair net wire
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+        $wire attach $net
+    }
+}
+
+proc copy_to_special_wire {net} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes [$net getWire]] {
+        lassign $shape kind object x0 y0 x1 y1
+        if {$kind eq "via"} {
+            odb::dbSBox_create $swire $object $x0 $y0 COREWIRE
+            continue
+        }
+        # A shape type other than NONE is read without end extensions, so
+        # each rectangle keeps its size.
+        set dx [expr {$x1 - $x0}]
+        set dy [expr {$y1 - $y0}]
+        odb::dbSBox_create $swire $object $x0 $y0 $x1 $y1 COREWIRE [expr {$dx >= $dy ? 1 : 2}] [expr {min($dx, $dy)}]
+    }
+}
+
+# The shapes of a wire: {rect layer x0 y0 x1 y1} for a segment or a patch,
+# and {via via x y} for a via. The path iterator leaves out the patches,
+# and the decoder gives their offsets to C++ only, so these are read from
+# the wire's own entries: a RECT (14) and its three operands.
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths [odb::new_dbWirePathItr]
+    set path  [odb::new_dbWirePath]
+    set item  [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [odb::dbWirePathShape_shape_get $item]
+            if {[$shape isVia]} {
+                set point [odb::dbWirePathShape_point_get $item]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lappend shapes [list via $via [$point getX] [$point getY]]
+            } else {
+                lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+
+    set offsets {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 31) == 14} {
+            lappend offsets [lmap step {0 1 2 3} { $wire getData [expr {$index + $step}] }]
+        }
+    }
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    while {[set code [$decoder next]] != 12} {
+        switch $code {
+            0 - 1 - 2 - 3 { set layer [$decoder getLayer] }
+            4 { set point [$decoder getPoint] }
+            5 { set point [lrange [$decoder getPoint_ext] 0 1] }
+            8 {
+                lassign $point x y
+                lassign [lindex $offsets 0] dx0 dy0 dx1 dy1
+                set offsets [lrange $offsets 1 end]
+                lappend shapes [list rect $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# The rectangles of a wire with its vias opened up, each as
+# {shape layer x0 y0 x1 y1}, where shape counts the wire's shapes.
+proc wire_rects {wire} {
+    set rects {}
+    set index 0
+    foreach shape [wire_shapes $wire] {
+        lassign $shape kind object x0 y0 x1 y1
+        incr index
+        if {$kind eq "rect"} {
+            lappend rects [list $index [$object getName] $x0 $y0 $x1 $y1]
+            continue
+        }
+        foreach box [$object getBoxes] {
+            lappend rects [list $index [[$box getTechLayer] getName] [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+                [expr {[$box xMax] + $x0}] [expr {[$box yMax] + $y0}]]
+        }
+    }
+    return $rects
 }
 
 # On a routed database the router can stop with DRT-1231 at a pin that the

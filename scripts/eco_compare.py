@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# eco_compare.py : ECO layout against its base, cells and clock tree
+# eco_compare.py : ECO layout against its base, cells, clocks and wires
 # ==============================================================================
 
 import argparse
@@ -20,6 +20,10 @@ failures = []
 def fail(message):
     failures.append(message)
     print(f"eco_compare: FAIL {message}")
+
+
+def pieces(count):
+    return f"{count} segment{'' if count == 1 else 's'}"
 
 
 def stop(message):
@@ -63,6 +67,125 @@ def read_netlist(path):
     if not instances:
         stop(f"no cells in {path}")
     return instances
+
+
+# Routed wires of every net, each as a set of pieces: a segment between two
+# points (with their extensions), a via at a point, or a patch. The order of
+# the pieces and the way DEF groups them into paths do not matter.
+NET_KEYWORDS = {"USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "PATTERN", "ORIGINAL", "ESTCAP"}
+ROUTING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def route_pieces(tokens, index, pieces, net):
+    while True:
+        layer = tokens[index]
+        index += 1
+        rule = ""
+        if tokens[index] == "TAPER":
+            rule = "TAPER"
+            index += 1
+        elif tokens[index] == "TAPERRULE":
+            rule = "TAPERRULE " + tokens[index + 1]
+            index += 2
+        if tokens[index] == "STYLE":
+            rule += " STYLE " + tokens[index + 1]
+            index += 2
+        point = None
+        alone = True
+        while tokens[index] not in ("NEW", "+", ";"):
+            token = tokens[index]
+            if token == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                if len(values) not in (2, 3):
+                    raise ValueError(f"net {net}: point ( {' '.join(values)} )")
+                x = point[0] if values[0] == "*" else int(values[0])
+                y = point[1] if values[1] == "*" else int(values[1])
+                current = (x, y, int(values[2]) if len(values) == 3 else -1)
+                if point is not None:
+                    pieces.add(("segment", layer, rule) + tuple(sorted((point, current))))
+                    alone = False
+                point = current
+                index = end + 1
+            elif token == "RECT":
+                if tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                    raise ValueError(f"net {net}: patch {' '.join(tokens[index:index + 7])}")
+                pieces.add(("patch", layer, point[:2], tuple(int(value) for value in tokens[index + 2:index + 6])))
+                alone = False
+                index += 7
+            elif token == "MASK":
+                layer += " MASK " + tokens[index + 1]
+                index += 2
+            elif token == "VIRTUAL":
+                raise ValueError(f"net {net}: virtual point")
+            else:
+                if point is None or token in ROUTING or token.startswith(("(", ")")):
+                    raise ValueError(f"net {net}: {token} where a via was expected")
+                pieces.add(("via", token, rule, point[:2]))
+                layer = f"{layer}/{token}"
+                alone = False
+                index += 1
+        if alone:
+            pieces.add(("point", layer, rule, point))
+        if tokens[index] != "NEW":
+            return index
+        index += 1
+
+
+def parse_net(tokens):
+    if tokens[0] != "-" or tokens[-1] != ";":
+        raise ValueError(f"net entry {' '.join(tokens[:4])} ...")
+    name = clean(tokens[1])
+    index = 2
+    pins = set()
+    while tokens[index] == "(":
+        end = tokens.index(")", index)
+        pins.add((clean(tokens[index + 1]), clean(tokens[index + 2])))
+        index = end + 1
+    pieces = set()
+    while tokens[index] != ";":
+        if tokens[index] != "+":
+            raise ValueError(f"net {name}: {tokens[index]} where + was expected")
+        keyword = tokens[index + 1]
+        if keyword in ROUTING:
+            index = route_pieces(tokens, index + 2, pieces, name)
+        elif keyword in NET_KEYWORDS:
+            index += 3
+        else:
+            raise ValueError(f"net {name}: keyword {keyword}")
+    return name, frozenset(pins), frozenset(pieces)
+
+
+def read_wires(path):
+    nets = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                count = int(line.split()[1])
+                break
+        else:
+            stop(f"no NETS section in {path}")
+        tokens = []
+        for line in handle:
+            if line.startswith("END NETS"):
+                break
+            tokens.extend(line.split())
+            if tokens and tokens[-1] == ";":
+                try:
+                    name, pins, pieces = parse_net(tokens)
+                except (ValueError, IndexError) as error:
+                    stop(f"{path}: unread net entry: {error}")
+                nets[name] = (pins, pieces)
+                tokens = []
+        else:
+            stop(f"{path} ends inside its NETS section")
+    if tokens or len(nets) != count:
+        stop(f"{path}: {len(nets)} nets read, the NETS section holds {count}")
+    return nets
 
 
 # A clock net is reached from a clock port through buffers, inverters and
@@ -173,6 +296,40 @@ def main():
             continue
         print(f"eco_compare: new flop {flop} on leaf {net} of {driver} ({master.split('__')[1]}), "
               f"{len(register_sinks)} base registers")
+
+    # wires
+    base_wires = read_wires(args.base_def)
+    eco_wires = read_wires(args.eco_def)
+    clock = {clean(net) for net in base_clock}
+    joined = {clean(net) for net, (driver, sinks) in base_clock.items()
+              if net in eco_clock and set(eco_clock[net][1]) - set(sinks)}
+    differing = 0
+    for net in sorted(clock):
+        if net not in base_wires or net not in eco_wires:
+            fail(f"clock net {net} is missing from the {'base' if net not in base_wires else 'ECO'} DEF")
+            continue
+        added = len(eco_wires[net][1] - base_wires[net][1])
+        lost = len(base_wires[net][1] - eco_wires[net][1])
+        if not added and not lost:
+            continue
+        if net in joined:
+            print(f"eco_compare: leaf {net} routed again for its new flop, {pieces(added)} added and {lost} lost")
+            continue
+        differing += 1
+        fail(f"wire of clock net {net} differs from the base: {pieces(added)} added and {lost} lost")
+    print(f"eco_compare: {len(clock) - len(joined) - differing} of {len(clock) - len(joined)} clock nets "
+          f"keep the base's wires, {len(joined)} leaves take new flops")
+
+    # The ECO holds the clock wires alone: the router may move another net
+    # where a new cell or route needs its place, so these are counted only.
+    changed_cells = set(moved) | set(resized)
+    kept = [net for net, (pins, pieces) in base_wires.items()
+            if net not in clock and net in eco_wires and eco_wires[net][0] == pins
+            and not any(inst in changed_cells for inst, pin in pins)]
+    rewired = sorted(net for net in kept if eco_wires[net][1] != base_wires[net][1])
+    print(f"eco_compare: {len(rewired)} of {len(kept)} other nets with the base's pins and cells have other wires")
+    for net in rewired[:10]:
+        print(f"eco_compare: wire of {net} differs from the base")
 
     if failures:
         print(f"eco_compare: FAIL {len(failures)} findings")

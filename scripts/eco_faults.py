@@ -33,6 +33,20 @@ def moved_cells(text, count):
     return text[:start] + section + text[end:]
 
 
+# Moves one wire segment of a net one site east.
+def moved_segment(text, net):
+    start = text.index("\nNETS ")
+    entry = text.index(f"\n    - {net} ", start)
+    end = text.index(" ;\n", entry)
+    match = re.compile(r"NEW (\S+) \( (\d+) (\d+)( \d+)? \) \( (\d+|\*) (\d+|\*)").search(text, entry, end)
+    if not match:
+        fail(f"net {net} has no segment to move")
+    layer, x0, y0, ext, x1, y1 = match.groups()
+    x1 = x1 if x1 == "*" else str(int(x1) + 460)
+    moved = f"NEW {layer} ( {int(x0) + 460} {y0}{ext or ''} ) ( {x1} {y1}"
+    return text[:match.start()] + moved + text[match.end():]
+
+
 def instance_body(text, instance):
     match = re.search(r"\s\\?" + re.escape(instance) + r"\s+\(", text)
     if not match:
@@ -71,6 +85,10 @@ def main():
     with open(os.path.join(args.out, "moved.def"), "w") as handle:
         handle.write(moved_cells(text, 300))
 
+    # a segment of a clock trunk moved
+    with open(os.path.join(args.out, "moved_wire.def"), "w") as handle:
+        handle.write(moved_segment(text, "clk_root_net"))
+
     # a new flop on a net of its own
     netlist = open(args.netlist).read()
     with open(os.path.join(args.out, "stray_clock.v"), "w") as handle:
@@ -85,7 +103,7 @@ def main():
     output = connection(netlist, "read_ahead_reserve$_DFF_PN0_", "Q")
     with open(os.path.join(args.out, "unstitched.v"), "w") as handle:
         handle.write(rewired(netlist, "read_ahead_reserve$_DFF_PN0_", "SCD", output))
-    print(f"eco_faults: moved.def, stray_clock.v, other_leaf.v and unstitched.v written to {args.out}")
+    print(f"eco_faults: moved.def, moved_wire.def, stray_clock.v, other_leaf.v and unstitched.v written to {args.out}")
 
 
 if __name__ == "__main__":
