@@ -211,6 +211,16 @@ proc route_detailed {drc_report} {
         if {$net ne "NULL"} { dict set names [$net getName] 1 }
     }
     if {![dict size $names]} { error "DRT-1231, and no pin of it was found in $log" }
+    # A net listed before gains nothing from another run, since its wires
+    # are already removed, so the stage stops on it.
+    set listed [lmap net [access_nets] { $net getName }]
+    set repeated {}
+    foreach name [dict keys $names] {
+        if {$name in $listed} { lappend repeated $name }
+    }
+    if {[llength $repeated]} {
+        error "DRT-1231 again on nets [join $repeated] already listed in [access_file]"
+    }
     set channel [open [access_file] a]
     foreach name [dict keys $names] { puts $channel $name }
     close $channel

@@ -126,6 +126,7 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
             foreach net [lindex [dict get $before $name] 1] { dict set changed $net 1 }
         }
     }
+    foreach net [access_nets] { dict set changed [$net getName] 1 }
     foreach name [concat [dict keys $changed] [lmap net [trunk_nets] { $net getName }]] {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

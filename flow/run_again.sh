@@ -9,7 +9,7 @@
 # in OUTPUT.access_nets (flow/route_common.tcl) and fails; the next run
 # removes their wires in its incremental round. The stage runs at most four
 # times, and stops as soon as a run fails for another reason or lists no
-# new net.
+# new net. A net is counted once however often it is listed.
 out=$1
 log=$2
 shift 2
@@ -18,7 +18,7 @@ listed=0
 for attempt in 1 2 3 4; do
     "$@" > "$log" 2>&1 && exit 0
     count=0
-    test -s "$out.access_nets" && count=$(wc -l < "$out.access_nets")
+    test -s "$out.access_nets" && count=$(sort -u "$out.access_nets" | wc -l)
     saved="${log%.log}_$attempt.log"
     mv -f "$log" "$saved"
     if [ "$count" -le "$listed" ]; then
