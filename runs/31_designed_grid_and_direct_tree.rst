@@ -198,11 +198,16 @@ The hold round stopped four times on the same pin::
    5_3_route_hold: run 3 stopped on DRT-1231, 3 nets listed in build/rmap_v11/5_3_route_hold.odb.access_nets, running again
 
 The flop stands where it stood in the detailed route and the repair round,
-which passed its pin access. Removing the reset net's wires does not free
-the pin, and ``flow/run_again.sh`` took the same net, listed again, as a
-new one, so it ran the stage four times in vain. The cause in the hold
-round (a new neighbour from hold repair is the first suspect) was not
-found in this run.
+which passed its pin access. The four runs were the same run: unlike the
+repair round, the hold round never read the list of nets to lay again, so
+it did not remove ``net318``'s wires as its message said, and
+``flow/run_again.sh`` counted the same net, listed again, as a new one.
+Both are mended in commit 6cc8123. A copy of the hold round's steps up to
+its detailed route (``build/hold_dev``) showed that the round adds one hold
+buffer 530 um away, places nothing new near the flop, leaves its master,
+place and nets as they were, and that the pin has three access points in
+the router's pin access on the round's input. Why the router then stops on
+it in its first iteration was not found.
 
 Static drop and current density
 -------------------------------

@@ -216,10 +216,10 @@ open, is listed below with the run that gave each figure.
 | Current density | `make check-current` on sign-off's current files, in `make signoff-base`, and `make check-current-faults` | run 31's repair round: passes, worst via4 cut 0.61 of the limit (0.84 fed from the west only); release 1.0's layout (run 28) fails at 1.34 |
 | Static drop from the west ends and from both ends | `signoff/rmap_target_west.toml` beside the base configuration | run 31's repair round, sign-off's `ir`: 0.67% west only, 0.25% both ends (run 28: 1.36% and 0.44%) |
 | Clock tree | each node at its parent held inside its sinks' box (Floorplan, section 6.1) | run 31: tree stage 3.816 ns at ss; routed 3.595 ns (skew 0.653 ns), after the repair round 3.654 ns with skew 0.712 ns, over 0.7 ns (signoff/pending), on the flow's extraction; the tree stage still balances on global routes, which read 0.22 ns above the routes |
-| ECO that keeps the frozen wires | in work | release 1.0's ECO lays the five trunk nets again |
+| ECO that keeps the frozen wires | the ECO holds the clock nets through its routes and the final stage keeps whole trunks; `eco_compare` fails on any clock wire that differs; `eco-checks` add the four-state and floorplan checks | run 32 on release 1.0's base: 3,646 of 3,646 clock nets keep their wires (run 29: 8 differ), sign-off passes but for the feed points of the new grid; the floorplan check's scan balance fails on the ECO (signoff/pending); the base's repair and hold rounds still lay the trunks again |
 | Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | PASS 15 views on runs 28 and 29 (without the edge requirement) |
 | Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2), input loads of run 28 | regenerated from run 28's layout; to be regenerated from release 1.1's |
-| Base layout of main | run 31 stops in the hold round (DRT-1231 at `range_limit[34]/RESET_B`, four times) | `make signoff` on main does not reach the GDS |
+| Base layout of main | run 31 stops in the hold round on DRT-1231 at `range_limit[34]/RESET_B`; the retry never removed the listed net's wires (mended in 6cc8123) | `make signoff` on main has not reached the GDS |
 | Release 1.1 | not built | needs the tree balanced on kept routes, the base through sign-off, the ECO laid on it, `make signoff` from an empty build folder and `signoff run --release` on both |
 
 Left weak or not run in release 1.0:
