@@ -27,11 +27,16 @@ pins on the east edge. The grey lines are the met5 supply straps.
 To rebuild release 1.0, check out fa8af5d and run `make signoff` there. Its
 figures are the ones in the tables below.
 
-**Main is not signed off.** Main holds the work toward release 1.1. From
-the commit that adds this line, the flow lays a new power grid (Tanigawa-RMAP
-Floorplan, section 5), so `make signoff` on main builds a layout that is not
-release 1.0's and that has not passed sign-off. Its first run, run 31, is
-recorded in runs/ as far as it went.
+**Main is not signed off.** Main holds the work toward release 1.1. Its
+flow lays a new power grid (Tanigawa-RMAP Floorplan, section 5) and a new
+clock tree (section 6.1), so `make signoff` on main builds a layout that is
+not release 1.0's and that has not passed sign-off. Run 31 took that layout
+to the repair round: the grid routes with more room and meets the drop and
+current-density limits, and the tree's latest sink falls from 3.790 to
+3.654 ns at ss, but the skew at ss is 0.712 ns against 0.7 ns and the hold
+round stopped on a pin without access. Run 32 laid the ECO, with its clock
+wires kept, on release 1.0's base. The table of open items at the end
+gives each figure.
 
 **Release 1.0: both revisions signed off.** Run 28 (the RTL of run
 15, flow at commit be684c9) went through `make signoff` from the cached
