@@ -209,6 +209,22 @@ place and nets as they were, and that the pin has three access points in
 the router's pin access on the round's input. Why the router then stops on
 it in its first iteration was not found.
 
+With the retry mended (commit 6cc8123), the hold round was run again on the
+same input by ``flow/run_again.sh`` outside make, in a scratch folder. Its
+first run stopped on the same pin and listed ``net318``, and its second run,
+with that net's wires removed, passed::
+
+   5_3_route_hold: run 1 stopped on DRT-1231, 1 nets listed in build/hold_try/5_3_route_hold.odb.access_nets, running again
+   route_hold: hold round 1, antenna round 2, 0 nets over the antenna ratio
+   route_hold: every connected net has a wire
+   after slow    setup   0.147 ns  hold   0.321 ns  slew   0  cap   0
+   after fast    setup   3.886 ns  hold   0.052 ns  slew   0  cap   0
+   route_hold: 0 nets over the antenna ratio, 32 min
+
+This database was not made by make from committed stamps, since the
+mended scripts also change the inputs of the earlier routed stages, so it
+stands only as the proof of the retry. Its clock figures were not read.
+
 Static drop and current density
 -------------------------------
 

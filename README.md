@@ -224,7 +224,7 @@ open, is listed below with the run that gave each figure.
 | ECO that keeps the frozen wires | the ECO holds the clock nets through its routes and the final stage keeps whole trunks; `eco_compare` fails on any clock wire that differs; `eco-checks` add the four-state and floorplan checks | run 32 on release 1.0's base: 3,646 of 3,646 clock nets keep their wires (run 29: 8 differ), sign-off passes but for the feed points of the new grid; the floorplan check's scan balance fails on the ECO (signoff/pending); the base's repair and hold rounds still lay the trunks again |
 | Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | PASS 15 views on runs 28 and 29 (without the edge requirement) |
 | Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2), input loads of run 28 | regenerated from run 28's layout; to be regenerated from release 1.1's |
-| Base layout of main | run 31 stops in the hold round on DRT-1231 at `range_limit[34]/RESET_B`; the retry never removed the listed net's wires (mended in 6cc8123) | `make signoff` on main has not reached the GDS |
+| Base layout of main | run 31 stopped in the hold round on DRT-1231 at `range_limit[34]/RESET_B`, because the retry never removed the listed net's wires; mended in 6cc8123, after which the hold round passed on a second run (setup +0.147 ns, hold +0.052 ns, no antenna net) outside make | `make signoff` on main has not reached the GDS; CI passed at 92bd860 in 1,076 s from a clean clone with an empty HOME |
 | Release 1.1 | not built | needs the tree balanced on kept routes, the base through sign-off, the ECO laid on it, `make signoff` from an empty build folder and `signoff run --release` on both |
 
 Left weak or not run in release 1.0:
