@@ -34,3 +34,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 31_designed_grid_and_direct_tree,415d568,route,0.142,0.00,0.035,0,0,,designed grid (met4 92.92 um pitch with one pair per opening; met5 4.8 um to the die edges) and clock nodes at the parent held in the sinks' box: tree stage 3.693 ns at ss before balancing against 4.283 ns; no overflow at global route (setup -0.14 ns); detailed route clean in 52 min; routed clock at ss 3.595 ns, skew 0.653 ns on the flow extraction (tree stage 3.816 ns)
 31_designed_grid_and_direct_tree,d5071eb,route_repair,0.147,0.00,0.036,0,0,,repair round 49 min: clock trim removes nothing; trunks laid again; 225 diodes and 9 SRAM pin buffers (2 antenna nets left); clock on its extraction 3.654 ns at ss with skew 0.712 ns (over 0.7; earliest 2.942 ns in the south tree); hold round stops four times on DRT-1231 at range_limit[34]/RESET_B
 32_eco_keeps_clock_wires,f7944d7,eco,0.051,,0.031,,0,,ECO on run 28's final with the clock nets held: 3646 of 3646 base clock nets keep their wires (run 29: 8 differ) and no trunk is laid again; 70 cells; sign-off 30 passed with ir and rebuilt failing on the feed points of the new grid; scan_balance of the floorplan check fails (chain 1 1992 flops)
+33_clock_routed_first,f687eef,trial,,,,,0,,clock nets routed first on run 28's 4_cts (met2 to met4) and held through the signal route: 4008 of 4008 clock nets kept, 0 violations; clock at ss 3.654 ns on clock-only routes and 3.859 ns with signals; 147 clock nets over the antenna ratio
