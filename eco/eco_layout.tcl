@@ -421,8 +421,11 @@ foreach pair $new_flops {
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# Each flop joins the core chain at the nearest chain flop, between it and the
-# next one, so no chain end or port gate changes.
+# Each flop joins a chain of its clock at the nearest chain flop, between it
+# and the next one, so no chain end or port gate changes. Only the shortest
+# chains of that clock are candidates, so that the chains stay within one
+# flop of each other: in runs 29 and 32 both new flops went to chain 1 by
+# distance alone (1,992 flops against 1,990).
 set chain_lines {}
 set chains {}
 set chain ""
@@ -436,9 +439,15 @@ foreach pair $new_flops {
     lassign $pair flop template
     set root [clock_port [[$flop findITerm CLK] getNet]]
     set best ""
+    set candidates {}
     dict for {index order} $chains {
         set first [[find_inst [lindex $order 0]] findITerm CLK]
-        if {[clock_port [$first getNet]] ne $root} continue
+        if {[clock_port [$first getNet]] eq $root} { dict set candidates $index [llength $order] }
+    }
+    if {![dict size $candidates]} { error "eco_layout: no scan chain on the clock of [$flop getName]" }
+    set shortest [tcl::mathfunc::min {*}[dict values $candidates]]
+    dict for {index order} $chains {
+        if {![dict exists $candidates $index] || [dict get $candidates $index] != $shortest} continue
         for {set position 0} {$position < [llength $order] - 1} {incr position} {
             set length [distance $flop [find_inst [lindex $order $position]]]
             if {$best eq "" || $length < $best_length} {
@@ -458,7 +467,7 @@ foreach pair $new_flops {
     $data connect [pin_net $flop Q]
     lappend touched [pin_net $previous Q] [pin_net $flop Q]
     dict set chains $index [linsert $order $position+1 [$flop getName]]
-    utl::report "eco_layout: [$flop getName] in chain $index after [$previous getName]"
+    utl::report "eco_layout: [$flop getName] in chain $index after [$previous getName] ([llength [dict get $chains $index]] flops; shortest of its clock had $shortest)"
 }
 
 set report [open $::env(CHAINS_OUT) w]

@@ -133,13 +133,16 @@ proc repair_routed_antennas {rounds drc_report} {
         foreach inst $locked { $inst setPlacementStatus PLACED }
         check_placement -verbose
         global_connect
-        # The clock trunks are routed again whole, since an incremental
-        # route can leave one open (clk_south_head_net in run 18).
-        foreach net [concat $nets [trunk_nets]] {
+        # The clock trunks are held (flow/route_common.tcl): laid again by
+        # an incremental route, one was left open (clk_south_head_net in
+        # run 18). A trunk that gained a diode is routed again.
+        foreach net $nets {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         global_route -end_incremental
+        set held [hold_wires {}]
         route_detailed $drc_report
+        release_wires $held
         set violations [antenna_violations]
         set remaining [dict size $violations]
         utl::report "antennas: round $round added [expr {[llength $added] - $buffered}] diodes and $buffered SRAM pin buffers, left $remaining of $count nets"

@@ -7,8 +7,6 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow_dir route_common.tcl]
 source [file join $flow_dir route_antennas.tcl]
 source [file join $flow_dir clock_settings.tcl]
-source [file join $flow_dir clock_trim.tcl]
-source [file join $flow_dir clock_feed.tcl]
 source [file join $flow_dir route_check.tcl]
 load_stage $::env(INPUT)
 set started [clock seconds]
@@ -28,13 +26,16 @@ read_corner_spefs [file rootname $::env(INPUT)]
 report_routed_timing 5_3_before_hold.txt before
 
 # ------------------------------------------------------------------------------
-# Clock and hold
+# Hold
 # ------------------------------------------------------------------------------
 
-# The repair round repairs hold on estimates for the clock nets that its
-# trim rewires, and on run 20's routes that left -0.132 ns at ss and
-# -0.051 ns at ff. This round repairs hold again on the extracted routes,
-# with the same cells held as in the repair round.
+# The repair round repairs hold on estimates for the nets that it changes,
+# and on run 20's routes that left -0.132 ns at ss and -0.051 ns at ff. This
+# round repairs hold again on the extracted routes, with the same cells held
+# as in the repair round. The clock tree is not edited here: the passes that
+# trimmed balance delays and fed late leaves on the routed layout (runs 24
+# to 28) changed nothing on run 31's tree, whose latest sink was 0.15 ns
+# under their threshold, and were removed.
 foreach sram [sram_instances] {
     foreach iterm [$sram getITerms] {
         if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
@@ -63,10 +64,9 @@ proc instance_nets {} {
     return $found
 }
 
-# The first hold round repairs on estimates for every net that the clock
-# pass changed; in the first trial of the pass (run 25's record, on run 24's
-# repair round) that left -0.033 ns at ff and -0.002 ns at tt once routed.
-# So the stage is written and extracted after each round, and a second round
+# The first hold round repairs on estimates for the nets that it changes; in
+# run 25 (on run 24's repair round) that left -0.033 ns at ff and -0.002 ns
+# at tt once routed. So the stage is written and extracted after each round, and a second round
 # repairs hold on that extraction where any corner is within 0.02 ns of a
 # miss.
 set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
@@ -82,27 +82,6 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
 
     unset_case_analysis [get_ports {scan_in[*]}]
     global_route -start_incremental
-
-    if {$hold_round == 1} {
-        # Second clock pass (flow/clock_feed.tcl) on the repair round's
-        # extraction. It comes after the instances are listed, so that the
-        # feed buffers are legalized with the hold buffers, and inside the
-        # incremental global route, so that the router sees the new nets
-        # (run 25 made a gate feed before it, and its net was never routed).
-        report_latencies "before" [rising_latencies]
-        set ::clock_feed_count [next_feed_number]
-        trim_clock_delays $second_trim_high $trim_low
-        remove_idle_feeds
-        estimate_parasitics -placement
-        read_corner_spefs [file rootname $::env(INPUT)]
-        set latency [rising_latencies]
-        report_latencies "after the trim" $latency
-        feed_late_leaves $latency $second_trim_high
-        boost_late_gates $latency $second_trim_high
-        estimate_parasitics -placement
-        read_corner_spefs [file rootname $::env(INPUT)]
-        report_latencies "after the leaf feeds and gate buffers (new nets estimated)" [rising_latencies]
-    }
 
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_buffer_removal
     set_case_analysis 0 [get_ports {scan_in[*]}]
@@ -127,14 +106,18 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
         }
     }
     foreach net [access_nets] { dict set changed [$net getName] 1 }
-    foreach name [concat [dict keys $changed] [lmap net [trunk_nets] { $net getName }]] {
+    foreach name [dict keys $changed] {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    utl::report "route_hold: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added (net of removed balance delays), [dict size $changed] nets routed again"
+    utl::report "route_hold: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets routed again"
     global_route -end_incremental
     global_connect
+    # The clock trunks keep their wires (flow/route_common.tcl).
+    set held [hold_wires {}]
+    utl::report "route_hold: [llength $held] clock trunks held"
     route_detailed 5_3_route_drc.rpt
+    release_wires $held
 
     # In run 20 the diode rounds left three flop data pins (a1_end) at met3
     # ratios of up to 2.2 times the limit after four diodes each, so each pin
@@ -146,7 +129,7 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
         if {![dict size $violations]} break
         global_route -start_incremental
         set added {}
-        set nets [trunk_nets]
+        set nets {}
         dict for {name pins} $violations {
             set net [$block findNet $name]
             lappend nets $net
@@ -181,7 +164,9 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         global_route -end_incremental
+        set held [hold_wires {}]
         route_detailed 5_3_route_drc.rpt
+        release_wires $held
     }
     report_to 5_3_antennas.txt {
         check_antennas -verbose

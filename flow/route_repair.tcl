@@ -7,7 +7,6 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow_dir route_common.tcl]
 source [file join $flow_dir route_antennas.tcl]
 source [file join $flow_dir clock_settings.tcl]
-source [file join $flow_dir clock_trim.tcl]
 load_stage $::env(INPUT)
 set started [clock seconds]
 
@@ -90,11 +89,6 @@ proc instance_states {} {
 remove_fillers
 set before [instance_states]
 
-# Clock branches. The parasitics are set up again after the edits, since
-# repair stopped on them otherwise (EST-0104, inconsistent parasitics state).
-trim_clock_delays $trim_high $trim_low
-routed_parasitics
-
 # Delay cells serve hold repair only.
 set delay_cells {*dlygate4sd* *clkdlybuf4s*}
 set_dont_use [concat {*probe* *lpflow* *dlymetal*} $delay_cells $register_masters]
@@ -175,7 +169,6 @@ dict for {name state} $after {
 }
 utl::report "route_repair: instances [join [lmap {kind count} $counts { format "%s %d" $kind $count }] {, }]"
 foreach net [access_nets] { dict set changed_nets [$net getName] 1 }
-foreach net [trunk_nets] { dict set changed_nets [$net getName] 1 }
 
 set destroyed 0
 foreach name [dict keys $changed_nets] {
@@ -216,7 +209,12 @@ foreach sram [sram_instances] {
 # Detailed route and antennas
 # ------------------------------------------------------------------------------
 
+# The clock trunks keep the wires of the routed stage: they are held through
+# the detailed route (flow/route_common.tcl), unless the round changed one.
+set held [hold_wires {}]
+utl::report "route_repair: [llength $held] clock trunks held"
 route_detailed 5_2_route_drc.rpt
+release_wires $held
 set antennas [repair_routed_antennas 5 5_2_route_drc.rpt]
 utl::report "route_repair: $antennas nets over the antenna ratio after repair"
 report_to 5_2_antennas.txt {
