@@ -30,6 +30,23 @@ The checks that were run on it:
   flops``; ``117 of 85945 other nets with the base's pins and cells have
   other wires``; PASS.
 
+The ECO's final stage, on its own extraction, already read the miss
+below and left one antenna net::
+
+   final: 5 clock trunks whole, 0 nets routed again
+   final: 1 nets over the antenna ratio
+   final slow    setup  -0.284 ns  hold   0.351 ns  slew   0  cap   0
+
+The net over the ratio is ``net2655``, the scan-enable net of a group of
+registers (``cfg_key``, ``cmd_address`` and others), which gained the new
+register ``cfg_read_reserve``'s ``SCE`` pin and so was routed again: its
+met2 side-area ratio at ``cmd_address[103]``'s pin is 427.37 against 400.
+The ECO's antenna rounds did not report it (``antenna round 1, 1 changed
+nets over the ratio: eco_reserve_tap2``, then ``antenna round 2, 0 changed
+nets over the ratio``); the second round may check only the nets that the
+first changed, but why the net was missed has not been traced. It is listed in signoff/pending; sign-off's antenna check was not run on
+this layout.
+
 Setup
 -----
 
@@ -74,4 +91,4 @@ signoff/pending. The new path must get faster: repair it on the base's
 extraction with buffering allowed for the new cells, and check sign-off's
 slack before the whole run. The 117 signal nets that the router laid again
 beside the new routes remain (the issue asks the ECO to keep every wire of
-every net that it does not change).
+every net that it does not change), and the antenna net above.

@@ -22,7 +22,7 @@ pins on the east edge. The grey lines are the met5 supply straps.
 | Release | Commit that rebuilds it | Contents | Status |
 |---|---|---|---|
 | 1.0 | fa8af5d | base revision (run 28) and ECO revision (run 29) | both signed off; `make signoff` from a clean checkout (run 30) |
-| 1.1 | not released | designed power grid, tree balanced at the tree stage, ECO that keeps the frozen wires, complete views | work on main, not signed off |
+| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps the clock wires, complete views | base of main (run 34) passes every sign-off check but the record, since renewed; the ECO on it (run 35) misses setup at ss by 0.284 ns; not released |
 
 To rebuild release 1.0, check out fa8af5d and run `make signoff` there. Its
 figures are the ones in the tables below.
@@ -30,13 +30,19 @@ figures are the ones in the tables below.
 **Main is not signed off.** Main holds the work toward release 1.1. Its
 flow lays a new power grid (Tanigawa-RMAP Floorplan, section 5) and a new
 clock tree (section 6.1), so `make signoff` on main builds a layout that is
-not release 1.0's and that has not passed sign-off. Run 31 took that layout
-to the repair round: the grid routes with more room and meets the drop and
-current-density limits, and the tree's latest sink falls from 3.790 to
-3.654 ns at ss, but the skew at ss is 0.712 ns against 0.7 ns and the hold
-round stopped on a pin without access. Run 32 laid the ECO, with its clock
-wires kept, on release 1.0's base. The table of open items at the end
-gives each figure.
+not release 1.0's. Run 34 built main's base (flow at commit 0632964) to GDS
+by `make signoff-base`: its whole sign-off run passed 30 checks and failed
+only `record`, which compared it with release 1.0's figures in
+runs/signoff.csv (wire length 3.7% shorter); the base's rows were then
+renewed from that layout with `--record` (commit d214069), and every own
+check passed (clock check at ss: latest sink 3.598 ns, skew 0.656 ns; drop
+0.247% fed at both ends and 0.672% from the west alone; PASS 15 views). No
+whole run has yet read the renewed rows. The ECO revision laid on it
+(run 35) keeps every clock wire and balances the chains, but misses setup
+at ss by 0.284 ns on its new register's input and leaves one net over the
+antenna ratio (signoff/pending). Release 1.1 also still needs `make
+signoff` from an empty build folder and `signoff run --release` on both
+revisions. The table of open items at the end gives each figure.
 
 **Release 1.0: both revisions signed off.** Run 28 (the RTL of run
 15, flow at commit be684c9) went through `make signoff` from the cached
@@ -217,15 +223,15 @@ open, is listed below with the run that gave each figure.
 
 | Item | State on main | Figures |
 |---|---|---|
-| Power grid derived from the currents, supply pins at the die edge | laid by the flow (Tanigawa-RMAP Floorplan, section 5); met5 4.8 um straps reach the west and east edges | run 31: no global-route overflow, 3,017,872 routing resources against 2,813,305, met4 tracks free at each row 325 of 350 against 289 |
-| Current density | `make check-current` on sign-off's current files, in `make signoff-base`, and `make check-current-faults` | run 31's repair round: passes, worst via4 cut 0.61 of the limit (0.84 fed from the west only); release 1.0's layout (run 28) fails at 1.34 |
-| Static drop from the west ends and from both ends | `signoff/rmap_target_west.toml` beside the base configuration | run 31's repair round, sign-off's `ir`: 0.67% west only, 0.25% both ends (run 28: 1.36% and 0.44%) |
-| Clock tree | each node at its parent held inside its sinks' box (Floorplan, section 6.1) | run 31: tree stage 3.816 ns at ss; routed 3.595 ns (skew 0.653 ns), after the repair round 3.654 ns with skew 0.712 ns, over 0.7 ns (signoff/pending), on the flow's extraction; the tree stage still balances on global routes, which read 0.22 ns above the routes |
-| ECO that keeps the frozen wires | the ECO holds the clock nets through its routes and the final stage keeps whole trunks; `eco_compare` fails on any clock wire that differs; `eco-checks` add the four-state and floorplan checks | run 32 on release 1.0's base: 3,646 of 3,646 clock nets keep their wires (run 29: 8 differ), sign-off passes but for the feed points of the new grid; the floorplan check's scan balance fails on the ECO (signoff/pending); the base's repair and hold rounds still lay the trunks again |
-| Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | PASS 15 views on runs 28 and 29 (without the edge requirement) |
-| Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2), input loads of run 28 | regenerated from run 28's layout; to be regenerated from release 1.1's |
-| Base layout of main | run 31 stopped in the hold round on DRT-1231 at `range_limit[34]/RESET_B`, because the retry never removed the listed net's wires; mended in 6cc8123, after which the hold round passed on a second run (setup +0.147 ns, hold +0.052 ns, no antenna net) outside make | `make signoff` on main has not reached the GDS; CI passed at 92bd860 in 1,076 s from a clean clone with an empty HOME |
-| Release 1.1 | not built | needs the tree balanced on kept routes, the base through sign-off, the ECO laid on it, `make signoff` from an empty build folder and `signoff run --release` on both |
+| Power grid derived from the currents, supply pins at the die edge | laid by the flow (Tanigawa-RMAP Floorplan, section 5); met5 4.8 um straps reach the west and east edges; LEF read back with the supply pins required at both edges | run 31 at global route: no overflow, 3,017,872 routing resources against 2,813,305, met4 tracks free at each row 325 of 350 against 289; run 34: `views_check_lef` 150 of 225 shapes of each supply at the west and east edges |
+| Current density | `make check-current` on sign-off's current files, in `make signoff-base`, and `make check-current-faults` | run 34's final layout: passes, worst via4 cut 0.606 of the limit (0.836 fed from the west only); release 1.0's layout (run 28) fails at 1.34 |
+| Static drop from the west ends and from both ends | `signoff/rmap_target_west.toml` beside the base configuration | run 34, sign-off's `ir`: 0.247% both ends, 0.672% west only (run 28: 0.44% and 1.36%) |
+| Clock tree | each node at its parent held inside its sinks' box (Floorplan, section 6.1); the repair, hold and antenna rounds hold the trunks; the clock passes on the routed layout are removed (section 6.4) | run 34, clock check on sign-off's parasitics: latest sink 3.598 ns at ss (aim 3.70 ns, limit 3.8 ns; release 1.0: 3.790 ns), skew 0.656 ns; the tree stage read 3.811 ns, 0.213 ns above sign-off, so the 30 ps agreement is open: the tree still balances on global routes |
+| ECO that keeps the frozen wires | the ECO holds the clock nets; the final stage keeps whole trunks; `eco_compare` fails on any clock wire that differs; `eco-checks` add the four-state and floorplan checks; new flops go to the shortest chains | run 35 on run 34's base: 3,183 of 3,183 clock nets keep their wires, scan balance passes (chains 1 and 3 at 1,991); 117 other nets that the ECO did not change have other wires; setup -0.284 ns at ss and one antenna net (signoff/pending); its whole sign-off run and the other `eco-checks` were not run |
+| Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | run 34: PASS 15 views; the ECO's views not built on main's layout |
+| Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2) | Floorplan tables regenerated from run 34; the Integration Notes still give release 1.0's figures (run 28), and run 34's input loads are measured (`make pin-loads`) but not yet written in |
+| Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); a whole run on the renewed figures was started but its result is not recorded here |
+| Release 1.1 | not built | needs the ECO's setup and antenna net mended, the tree-stage agreement (or its best figure after three attempts; attempts so far: one, direct paths), `make signoff` from an empty build folder, `signoff run --release` on both and the release note |
 
 Left weak or not run in release 1.0:
 
