@@ -47,6 +47,18 @@ nets over the ratio``); the second round may check only the nets that the
 first changed, but why the net was missed has not been traced. It is listed in signoff/pending; sign-off's antenna check was not run on
 this layout.
 
+The other ECO checks were run after, on the same databases
+(``make eco-scan-sim eco-xcheck eco-check-clock``, the clock check on the
+parasitics of the partial sign-off run below)::
+
+   scan_sim: PASSED 8 chains, 14021 flops
+   XCHECK PASS
+   check_clock: ss_100C_1v60 func clk     13951     16      2.942      3.600      3.352      0.658  u_window.entry_transaction[17]$_DFF_P_/CLK
+   check_clock: PASSED at every corner and mode
+
+The ECO revision's latest sink at ss is 3.600 ns, within the aim of
+3.70 ns. ``make eco-check-faults`` was not run.
+
 Setup
 -----
 
