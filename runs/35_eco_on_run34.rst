@@ -95,6 +95,24 @@ late branch. The ECO's setup repair (sizing only, on placement estimates of
 the new nets, margin 0.8 ns) changed no cell (``RSZ-0062 Unable to repair
 all setup violations``).
 
+A what-if in OpenSTA (not a check; sign-off's ss parasitics of this
+layout, the func SDC, outside the flow) put numbers on the means at hand:
+sizing ``eco_reserve52`` from o21a_1 to o21a_4 moves the slack from
+-0.2841 to -0.2291 ns (parasitics of its input nets not re-extracted), and
+then the path's last stages read::
+
+   0.061    0.613    0.573   14.522 ^ _068987_/Y (sky130_fd_sc_hd__nor2_4)
+   0.018    0.631    0.781   15.302 ^ _068988_/X (sky130_fd_sc_hd__xor2_1)
+   0.014    0.104    0.466   15.769 ^ eco_reserve52/X (sky130_fd_sc_hd__o21a_4)
+   0.013    0.151    0.094   15.863 v eco_reserve53/Y (sky130_fd_sc_hd__nor4_4)
+
+The latest leaf of the tree would give at most 0.165 ns more at ss (its
+3.598 ns against the chosen 3.424 ns, through the early derate). Both
+together leave about 0.06 ns to find in the frozen base gate
+``_068988_`` (xor2_1, 0.78 ns with a 0.63 ns output edge), which the ECO
+can only relieve by computing that term itself with a stronger copy of the
+gate on its own net.
+
 Open
 ----
 
