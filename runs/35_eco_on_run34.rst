@@ -110,7 +110,7 @@ The latest leaf of the tree would give at most 0.165 ns more at ss (its
 3.598 ns against the chosen 3.424 ns, through the early derate). Both
 together leave about 0.06 ns to find in the frozen base gate
 ``_068988_`` (xor2_1, 0.78 ns with a 0.63 ns output edge), which the ECO
-can only relieve by computing that term itself with a stronger copy of the
+might relieve by computing that term itself with a stronger copy of the
 gate on its own net.
 
 Open
