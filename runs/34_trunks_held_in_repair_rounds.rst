@@ -65,8 +65,18 @@ runs/signoff.csv as release 1.0 left it: the wire length is 3.7% shorter
 than run 28's. The base's rows of runs/signoff.csv were then written from
 this layout by ``signoff run signoff/rmap_target.toml -D build=build/rmap_v11
 --only placement,routing,power,slack,record --record`` (``N/A record 8
-figures were written to runs/signoff.csv``). No whole run has yet read the
-renewed file, so this layout is not yet signed off.
+figures were written to runs/signoff.csv``), in commit d214069. A second
+whole run at that commit (``signoff run signoff/rmap_target.toml -D
+build=build/rmap_v11 --out build/signoff/full34b``, the command that
+``make signoff-base`` runs) then passed::
+
+   PASS  drc          3 of 3 items passed, 2328 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rmap_target: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal the first run's. Main's base layout is signed off in its
+build folder; it has not yet been rebuilt by ``make signoff`` from an empty
+one.
 
 Sign-off's figures (report.json of the whole run):
 

@@ -35,5 +35,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 31_designed_grid_and_direct_tree,d5071eb,route_repair,0.147,0.00,0.036,0,0,,repair round 49 min: clock trim removes nothing; trunks laid again; 225 diodes and 9 SRAM pin buffers (2 antenna nets left); clock on its extraction 3.654 ns at ss with skew 0.712 ns (over 0.7; earliest 2.942 ns in the south tree); hold round stops four times on DRT-1231 at range_limit[34]/RESET_B
 32_eco_keeps_clock_wires,f7944d7,eco,0.051,,0.031,,0,,ECO on run 28's final with the clock nets held: 3646 of 3646 base clock nets keep their wires (run 29: 8 differ) and no trunk is laid again; 70 cells; sign-off 30 passed with ir and rebuilt failing on the feed points of the new grid; scan_balance of the floorplan check fails (chain 1 1992 flops)
 33_clock_routed_first,f687eef,trial,,,,,0,,clock nets routed first on run 28's 4_cts (met2 to met4) and held through the signal route: 4008 of 4008 clock nets kept, 0 violations; clock at ss 3.654 ns on clock-only routes and 3.859 ns with signals; 147 clock nets over the antenna ratio
-34_trunks_held_in_repair_rounds,0632964,signoff,0.152,0.00,0.055,0,0,936971,make signoff-base from run 31's detailed route (same SHA-256) with trunks held in repair/hold/antenna rounds and the clock passes removed; sign-off 30 passed and record failed on runs/signoff.csv of release 1.0 (wire length -3.7%; rows renewed by --record); clock check 3.598 ns at ss skew 0.656 ns; tree stage 3.811 ns; drop 0.247% both ends 0.672% west; check-current via4 0.606/0.836; PASS 15 views
+34_trunks_held_in_repair_rounds,0632964,signoff,0.152,0.00,0.055,0,0,936971,make signoff-base from run 31's detailed route (same SHA-256) with trunks held in repair/hold/antenna rounds and the clock passes removed; sign-off 30 passed and record failed on runs/signoff.csv of release 1.0 (wire length -3.7%; rows renewed by --record; second whole run SIGNOFF PASS 31 passed); clock check 3.598 ns at ss skew 0.656 ns; tree stage 3.811 ns; drop 0.247% both ends 0.672% west; check-current via4 0.606/0.836; PASS 15 views
 35_eco_on_run34,0632964,eco,-0.284,,0.054,,0,937545,ECO on run 34's final: 57 cells (58 by eco_compare) none moved; 3183 of 3183 clock nets keep wires; scan_balance passes (chains 1 and 3 at 1991); sign-off slack fails at ss -0.284 ns u_window.state[6] to read_ahead_reserve (launch leaf late on the new tree); whole ECO sign-off not run

@@ -22,7 +22,7 @@ pins on the east edge. The grey lines are the met5 supply straps.
 | Release | Commit that rebuilds it | Contents | Status |
 |---|---|---|---|
 | 1.0 | fa8af5d | base revision (run 28) and ECO revision (run 29) | both signed off; `make signoff` from a clean checkout (run 30) |
-| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps the clock wires, complete views | base of main (run 34) passes every sign-off check but the record, since renewed; the ECO on it (run 35) misses setup at ss by 0.284 ns; not released |
+| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps the clock wires, complete views | base of main (run 34) signed off in its build folder at d214069 (`SIGNOFF PASS rmap_target: 31 passed`); the ECO on it (run 35) misses setup at ss by 0.284 ns; not released |
 
 To rebuild release 1.0, check out fa8af5d and run `make signoff` there. Its
 figures are the ones in the tables below.
@@ -34,10 +34,11 @@ not release 1.0's. Run 34 built main's base (flow at commit 0632964) to GDS
 by `make signoff-base`: its whole sign-off run passed 30 checks and failed
 only `record`, which compared it with release 1.0's figures in
 runs/signoff.csv (wire length 3.7% shorter); the base's rows were then
-renewed from that layout with `--record` (commit d214069), and every own
-check passed (clock check at ss: latest sink 3.598 ns, skew 0.656 ns; drop
-0.247% fed at both ends and 0.672% from the west alone; PASS 15 views). No
-whole run has yet read the renewed rows. The ECO revision laid on it
+renewed from that layout with `--record` (commit d214069), and a second
+whole run at that commit ended in `SIGNOFF PASS rmap_target: 31 passed`.
+Every own check passed (clock check at ss: latest sink 3.598 ns, skew
+0.656 ns; drop 0.247% fed at both ends and 0.672% from the west alone;
+PASS 15 views). The ECO revision laid on it
 (run 35) keeps every clock wire and balances the chains, but misses setup
 at ss by 0.284 ns on its new register's input and leaves one net over the
 antenna ratio (signoff/pending). Release 1.1 also still needs `make
@@ -230,7 +231,7 @@ open, is listed below with the run that gave each figure.
 | ECO that keeps the frozen wires | the ECO holds the clock nets; the final stage keeps whole trunks; `eco_compare` fails on any clock wire that differs; `eco-checks` add the four-state and floorplan checks; new flops go to the shortest chains | run 35 on run 34's base: 3,183 of 3,183 clock nets keep their wires, scan balance passes (chains 1 and 3 at 1,991); 117 other nets that the ECO did not change have other wires; setup -0.284 ns at ss and one antenna net (signoff/pending); shift simulation, four-state check and clock check pass (latest sink 3.600 ns at ss, skew 0.658 ns); its whole sign-off run and `eco-check-faults` were not run |
 | Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | run 34: PASS 15 views; the ECO's views not built on main's layout |
 | Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2) | Floorplan tables regenerated from run 34; the Integration Notes still give release 1.0's figures (run 28), and run 34's input loads are measured (`make pin-loads`) but not yet written in |
-| Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); a whole run on the renewed figures was started but its result is not recorded here |
+| Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); the second whole run at d214069 ends in `SIGNOFF PASS rmap_target: 31 passed` (DRC 2,328 s); CI passed from a clean clone with an empty HOME at 7185255 in 635 s |
 | Release 1.1 | not built | needs the ECO's setup and antenna net mended, the tree-stage agreement (or its best figure after three attempts; attempts so far: one, direct paths), `make signoff` from an empty build folder, `signoff run --release` on both and the release note |
 
 Left weak or not run in release 1.0:
