@@ -57,7 +57,9 @@ parasitics of the partial sign-off run below)::
    check_clock: PASSED at every corner and mode
 
 The ECO revision's latest sink at ss is 3.600 ns, within the aim of
-3.70 ns. ``make eco-check-faults`` was not run.
+3.70 ns. ``make eco-check-faults`` on this layout: each of its six
+damaged inputs fails for its reason (moved cells, a moved clock wire, a
+stray clock, another leaf, an unstitched flop, the base's chain report).
 
 Setup
 -----

@@ -228,7 +228,7 @@ open, is listed below with the run that gave each figure.
 | Current density | `make check-current` on sign-off's current files, in `make signoff-base`, and `make check-current-faults` | run 34's final layout: passes, worst via4 cut 0.606 of the limit (0.836 fed from the west only); release 1.0's layout (run 28) fails at 1.34 |
 | Static drop from the west ends and from both ends | `signoff/rmap_target_west.toml` beside the base configuration | run 34, sign-off's `ir`: 0.247% both ends, 0.672% west only (run 28: 0.44% and 1.36%) |
 | Clock tree | each node at its parent held inside its sinks' box (Floorplan, section 6.1); the repair, hold and antenna rounds hold the trunks; the clock passes on the routed layout are removed (section 6.4) | run 34, clock check on sign-off's parasitics: latest sink 3.598 ns at ss (aim 3.70 ns, limit 3.8 ns; release 1.0: 3.790 ns), skew 0.656 ns; the tree stage read 3.811 ns, 0.213 ns above sign-off, so the 30 ps agreement is open: the tree still balances on global routes |
-| ECO that keeps the frozen wires | the ECO holds the clock nets; the final stage keeps whole trunks; `eco_compare` fails on any clock wire that differs; `eco-checks` add the four-state and floorplan checks; new flops go to the shortest chains | run 35 on run 34's base: 3,183 of 3,183 clock nets keep their wires, scan balance passes (chains 1 and 3 at 1,991); 117 other nets that the ECO did not change have other wires; setup -0.284 ns at ss and one antenna net (signoff/pending); shift simulation, four-state check and clock check pass (latest sink 3.600 ns at ss, skew 0.658 ns); its whole sign-off run and `eco-check-faults` were not run |
+| ECO that keeps the frozen wires | the ECO holds the clock nets; the final stage keeps whole trunks; `eco_compare` fails on any clock wire that differs; `eco-checks` add the four-state and floorplan checks; new flops go to the shortest chains | run 35 on run 34's base: 3,183 of 3,183 clock nets keep their wires, scan balance passes (chains 1 and 3 at 1,991); 117 other nets that the ECO did not change have other wires; setup -0.284 ns at ss and one antenna net (signoff/pending); shift simulation, four-state check and clock check pass (latest sink 3.600 ns at ss, skew 0.658 ns); `eco-check-faults` fail on each damaged input; its whole sign-off run was not run |
 | Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | run 34: PASS 15 views; the ECO's views not built on main's layout |
 | Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2) | Floorplan tables regenerated from run 34; the Integration Notes still give release 1.0's figures (run 28), and run 34's input loads are measured (`make pin-loads`) but not yet written in |
 | Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); the second whole run at d214069 ends in `SIGNOFF PASS rmap_target: 31 passed` (DRC 2,328 s); CI passed from a clean clone with an empty HOME at 7185255 in 635 s |
