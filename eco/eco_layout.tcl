@@ -650,9 +650,7 @@ proc destroy_wires {nets} {
 # (flow/route_common.tcl). Other nets may still be moved by the router where
 # a new cell or route needs their place.
 proc route_round {round} {
-    set held [hold_wires [clock_nets]]
-    route_detailed eco_route_drc_$round.rpt
-    release_wires $held
+    route_detailed eco_route_drc_$round.rpt [clock_nets]
 }
 
 # Only the changed nets lose their wires. With congestion allowed, the

@@ -34,9 +34,7 @@ if {[llength $again]} {
         if {![llength [$net getGuides]]} { incr unguided }
     }
     if {$unguided} { global_route -allow_congestion }
-    set held [hold_wires [[ord::get_db_block] getNets]]
-    route_detailed 6_trunks_drc.rpt
-    release_wires $held
+    route_detailed 6_trunks_drc.rpt [[ord::get_db_block] getNets]
     puts "final: [llength $again] nets routed again: [join [lmap net $again { $net getName }]]"
     set open [open_nets [trunk_nets]]
     if {[dict size $open]} { error "final: clock trunks still open: $open" }

@@ -173,7 +173,7 @@ $(ROUTE_SPEFS): $(BUILD_DIR)/5_route.odb
 	@test -f $@ || { echo "$@ is missing: the route stage writes it after its checkpoint"; exit 1; }
 
 $(STAMP_DIR)/route_repair.sha: $(BUILD_DIR)/5_route.odb $(ROUTE_SPEFS) flow-stamp-force
-	$(call write_stamp,flow/route_repair.tcl flow/route_common.tcl flow/route_antennas.tcl flow/clock_settings.tcl flow/run_again.sh $(FLOW_COMMON) $(SDC_FILES) $(RCX_RULES) $(BUILD_DIR)/5_route.odb $(ROUTE_SPEFS) $(REPAIR_SPEFS),$(NUM_THREADS) $(REPAIR_SPEF))
+	$(call write_stamp,flow/route_repair.tcl flow/route_common.tcl flow/route_antennas.tcl flow/run_again.sh $(FLOW_COMMON) $(SDC_FILES) $(RCX_RULES) $(BUILD_DIR)/5_route.odb $(ROUTE_SPEFS) $(REPAIR_SPEFS),$(NUM_THREADS) $(REPAIR_SPEF))
 
 $(BUILD_DIR)/5_2_route_repair.odb: $(STAMP_DIR)/route_repair.sha
 	$(call run_stage_again,flow/route_repair.tcl,$(BUILD_DIR)/5_route.odb,5_2_route_repair)
@@ -184,7 +184,7 @@ $(REPAIR_OUT_SPEFS): $(BUILD_DIR)/5_2_route_repair.odb
 	@test -f $@ || { echo "$@ is missing: the repair round writes it after its checkpoint"; exit 1; }
 
 $(STAMP_DIR)/route_hold.sha: $(BUILD_DIR)/5_2_route_repair.odb $(REPAIR_OUT_SPEFS) flow-stamp-force
-	$(call write_stamp,flow/route_hold.tcl flow/route_common.tcl flow/route_antennas.tcl flow/clock_settings.tcl flow/route_check.tcl flow/run_again.sh $(FLOW_COMMON) $(SDC_FILES) $(RCX_RULES) $(BUILD_DIR)/5_2_route_repair.odb $(REPAIR_OUT_SPEFS),$(NUM_THREADS))
+	$(call write_stamp,flow/route_hold.tcl flow/route_common.tcl flow/route_antennas.tcl flow/route_check.tcl flow/run_again.sh $(FLOW_COMMON) $(SDC_FILES) $(RCX_RULES) $(BUILD_DIR)/5_2_route_repair.odb $(REPAIR_OUT_SPEFS),$(NUM_THREADS))
 
 $(BUILD_DIR)/5_3_route_hold.odb: $(STAMP_DIR)/route_hold.sha
 	$(call run_stage_again,flow/route_hold.tcl,$(BUILD_DIR)/5_2_route_repair.odb,5_3_route_hold)

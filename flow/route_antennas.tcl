@@ -140,9 +140,7 @@ proc repair_routed_antennas {rounds drc_report} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         global_route -end_incremental
-        set held [hold_wires {}]
         route_detailed $drc_report
-        release_wires $held
         set violations [antenna_violations]
         set remaining [dict size $violations]
         utl::report "antennas: round $round added [expr {[llength $added] - $buffered}] diodes and $buffered SRAM pin buffers, left $remaining of $count nets"

@@ -189,12 +189,19 @@ proc access_nets {} {
     return $nets
 }
 
-proc route_detailed {drc_report} {
+# The trunks, and the routed nets given, keep their wires through the route
+# (hold_wires, above); on a database without wires nothing is held.
+proc route_detailed {drc_report {kept_nets {}}} {
     set block [ord::get_db_block]
     set log [stage_log]
     set offset [expr {$log ne "" ? [file size $log] : 0}]
+    set held [hold_wires $kept_nets]
+    if {[llength $held]} { utl::report "route: [llength $held] clock trunks held" }
     if {![catch {detailed_route -output_drc [file join $::env(REPORT_DIR) $drc_report] \
-            -droute_end_iter $::route_iterations -verbose 1} message]} return
+            -droute_end_iter $::route_iterations -verbose 1} message]} {
+        release_wires $held
+        return
+    }
     if {![string match *DRT-1231* $message]} { error $message }
     if {$log eq ""} { error "DRT-1231, and the stage's log cannot be read to find its pins" }
     flush stdout

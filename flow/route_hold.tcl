@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow_dir route_common.tcl]
 source [file join $flow_dir route_antennas.tcl]
-source [file join $flow_dir clock_settings.tcl]
 source [file join $flow_dir route_check.tcl]
 load_stage $::env(INPUT)
 set started [clock seconds]
@@ -34,8 +33,9 @@ report_routed_timing 5_3_before_hold.txt before
 # round repairs hold again on the extracted routes, with the same cells held
 # as in the repair round. The clock tree is not edited here: the passes that
 # trimmed balance delays and fed late leaves on the routed layout (runs 24
-# to 28) changed nothing on run 31's tree, whose latest sink was 0.15 ns
-# under their threshold, and were removed.
+# to 28) changed nothing on run 31's tree, whose latest sink stayed under
+# their thresholds (3.595 ns against 3.65, 3.654 ns against 3.7), and were
+# removed.
 foreach sram [sram_instances] {
     foreach iterm [$sram getITerms] {
         if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
@@ -66,9 +66,9 @@ proc instance_nets {} {
 
 # The first hold round repairs on estimates for the nets that it changes; in
 # run 25 (on run 24's repair round) that left -0.033 ns at ff and -0.002 ns
-# at tt once routed. So the stage is written and extracted after each round, and a second round
-# repairs hold on that extraction where any corner is within 0.02 ns of a
-# miss.
+# at tt once routed. So the stage is written and extracted after each round,
+# and a second round repairs hold on that extraction where any corner is
+# within 0.02 ns of a miss.
 set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
 for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
     if {$hold_round > 1} {
@@ -113,11 +113,8 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
     utl::report "route_hold: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets routed again"
     global_route -end_incremental
     global_connect
-    # The clock trunks keep their wires (flow/route_common.tcl).
-    set held [hold_wires {}]
-    utl::report "route_hold: [llength $held] clock trunks held"
+    # The clock trunks keep their wires (route_detailed holds them).
     route_detailed 5_3_route_drc.rpt
-    release_wires $held
 
     # In run 20 the diode rounds left three flop data pins (a1_end) at met3
     # ratios of up to 2.2 times the limit after four diodes each, so each pin
@@ -164,9 +161,7 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         global_route -end_incremental
-        set held [hold_wires {}]
         route_detailed 5_3_route_drc.rpt
-        release_wires $held
     }
     report_to 5_3_antennas.txt {
         check_antennas -verbose

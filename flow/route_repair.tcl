@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow_dir route_common.tcl]
 source [file join $flow_dir route_antennas.tcl]
-source [file join $flow_dir clock_settings.tcl]
 load_stage $::env(INPUT)
 set started [clock seconds]
 
@@ -209,12 +208,9 @@ foreach sram [sram_instances] {
 # Detailed route and antennas
 # ------------------------------------------------------------------------------
 
-# The clock trunks keep the wires of the routed stage: they are held through
-# the detailed route (flow/route_common.tcl), unless the round changed one.
-set held [hold_wires {}]
-utl::report "route_repair: [llength $held] clock trunks held"
+# The clock trunks keep the wires of the routed stage: route_detailed holds
+# them (flow/route_common.tcl), unless the round changed one.
 route_detailed 5_2_route_drc.rpt
-release_wires $held
 set antennas [repair_routed_antennas 5 5_2_route_drc.rpt]
 utl::report "route_repair: $antennas nets over the antenna ratio after repair"
 report_to 5_2_antennas.txt {

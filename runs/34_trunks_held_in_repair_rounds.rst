@@ -28,6 +28,16 @@ SHA-256 as run 31's. A scratch run of the same rounds at six threads on
 that database, ahead of make, gave the same timing figures as make's run
 at eight.
 
+After the run, the holding was moved into ``route_detailed`` itself
+(``flow/route_common.tcl``; the ECO and the final stage pass the nets that
+they hold besides the trunks), in place of the same three lines at each of
+its four callers, and the repair and hold rounds no longer source the
+clock settings, which only the removed passes read. The repair round of
+the moved code, run outside make on this run's detailed route at eight
+threads, wrote a database with the same SHA-256 as this run's
+(``91c959af...``); the hold and final stages and the ECO were not run
+again with it.
+
 Stages
 ------
 

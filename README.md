@@ -27,7 +27,7 @@ pins on the east edge. The grey lines are the met5 supply straps.
 To rebuild release 1.0, check out fa8af5d and run `make signoff` there. Its
 figures are the ones in the tables below.
 
-**Main is not signed off.** Main holds the work toward release 1.1. Its
+**Main: base signed off in its build folder, ECO not.** Main holds the work toward release 1.1. Its
 flow lays a new power grid (Tanigawa-RMAP Floorplan, section 5) and a new
 clock tree (section 6.1), so `make signoff` on main builds a layout that is
 not release 1.0's. Run 34 built main's base (flow at commit 0632964) to GDS
@@ -38,7 +38,9 @@ renewed from that layout with `--record` (commit d214069), and a second
 whole run at that commit ended in `SIGNOFF PASS rmap_target: 31 passed`.
 Every own check passed (clock check at ss: latest sink 3.598 ns, skew
 0.656 ns; drop 0.247% fed at both ends and 0.672% from the west alone;
-PASS 15 views). The ECO revision laid on it
+PASS 15 views). A later commit moves the trunk holding into
+`route_detailed` without a change of result (its repair round rebuilt
+run 34's database with the same SHA-256; run 34's record). The ECO revision laid on it
 (run 35) keeps every clock wire and balances the chains, but misses setup
 at ss by 0.284 ns on its new register's input and leaves one net over the
 antenna ratio (signoff/pending). Release 1.1 also still needs `make
