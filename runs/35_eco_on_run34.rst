@@ -124,3 +124,11 @@ extraction with buffering allowed for the new cells, and check sign-off's
 slack before the whole run. The 117 signal nets that the router laid again
 beside the new routes remain (the issue asks the ECO to keep every wire of
 every net that it does not change), and the antenna net above.
+
+Picture
+-------
+
+.. image:: img/35_eco_routed.png
+
+The routed GDS of the ECO revision (``scripts/gds_image.py``); the 57 new
+cells lie in the central region and do not show at this scale.
