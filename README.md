@@ -233,7 +233,7 @@ open, is listed below with the run that gave each figure.
 | ECO that keeps the frozen wires | the ECO holds the clock nets; the final stage keeps whole trunks; `eco_compare` fails on any clock wire that differs; `eco-checks` add the four-state and floorplan checks; new flops go to the shortest chains | run 35 on run 34's base: 3,183 of 3,183 clock nets keep their wires, scan balance passes (chains 1 and 3 at 1,991); 117 other nets that the ECO did not change have other wires; setup -0.284 ns at ss and one antenna net (signoff/pending); shift simulation, four-state check and clock check pass (latest sink 3.600 ns at ss, skew 0.658 ns); `eco-check-faults` fail on each damaged input; its whole sign-off run was not run |
 | Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | run 34: PASS 15 views; the ECO's views not built on main's layout |
 | Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2) | Floorplan tables regenerated from run 34; the Integration Notes still give release 1.0's figures (run 28), and run 34's input loads are measured (`make pin-loads`) but not yet written in |
-| Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); the second whole run at d214069 ends in `SIGNOFF PASS rmap_target: 31 passed` (DRC 2,328 s); CI passed from a clean clone with an empty HOME at 7185255 in 635 s |
+| Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); the second whole run at d214069 ends in `SIGNOFF PASS rmap_target: 31 passed` (DRC 2,328 s); CI passed from a clean clone with an empty HOME at 7185255 in 635 s and at fd1c88e in 832 s |
 | Release 1.1 | not built | needs the ECO's setup and antenna net mended, the tree-stage agreement (or its best figure after three attempts; attempts so far: one, direct paths), `make signoff` from an empty build folder, `signoff run --release` on both and the release note |
 
 Left weak or not run in release 1.0:
