@@ -2,14 +2,14 @@
 Tanigawa-RMAP Integration Notes
 ===============================
 
-**Status.** These notes describe release 1.0. Its clock arrival, pin
-loads, power and IR drop figures are of run 28 (commit be684c9), taken from
-its final database, from sign-off's run on it and from the hand-off views
-that ``make views`` wrote from it. The base revision of run 28 is signed
-off: sign-off passes (``SIGNOFF PASS rmap_target``) and so does every own
-check, the clock check included (section 2). Pin positions are frozen with
-the outline. The supply straps of release 1.1 differ (section 6).
-Figures marked *(est.)* rest on the SRAMs' typical-only timing view.
+**Status.** These notes describe the layout of release 1.1 as main builds
+it. Its clock arrival, pin loads, power and IR drop figures are of run 34,
+taken from its final database, from sign-off's run on it (the second whole
+run, at commit d214069, which ends ``SIGNOFF PASS rmap_target: 31 passed``)
+and from the hand-off views that ``make views`` wrote from it. Release 1.0
+(run 28) is given beside them where the figure changed. Pin positions are
+frozen with the outline. Figures marked *(est.)* rest on the SRAMs'
+typical-only timing view.
 
 1 Block
 =======
@@ -43,35 +43,40 @@ or SRAM clock pin, on sign-off's parasitics of the corner, with the pin driven
 by a ``sky130_fd_sc_hd__clkbuf_8`` as the SDC specifies. Each sink counts
 midway between its early and late arrival. Sign-off derates every cell and net
 of the clock tree by 0.95 on the early path and 1.05 on the late one, so the
-midpoint equals the arrival without derates (3.790 ns at the latest sink at ss
-either way, run 28). The limits of the block are 3.8 ns of insertion delay and
-0.7 ns of skew at every corner, SRAM clock pins included.
+midpoint equals the arrival without derates (3.598 ns at the latest sink at ss
+either way, run 34). The limits of the block are 3.8 ns of insertion delay and
+0.7 ns of skew at every corner, SRAM clock pins included. The figures are read
+by ``scripts/clock_stages.tcl`` and agree with the clock check of
+``make signoff-base``.
 
-The figures of run 28 are given below. The two derated rows are the arrivals
+The figures of run 34 are given below. The two derated rows are the arrivals
 that sign-off times with, the late one at the latest sink and the early one at
 the earliest sink.
 
 =====================================  =======================  ==============  =======================
-Arrival (ns), run 28                   ss_100C_1v60             tt_025C_1v80    ff_n40C_1v95
+Arrival (ns), run 34                   ss_100C_1v60             tt_025C_1v80    ff_n40C_1v95
 =====================================  =======================  ==============  =======================
-``clk`` latest sink                    **3.790**                **2.125**       **1.393**
-``clk`` earliest sink                  3.312                    1.838           1.212
-``clk`` skew                           0.478                    0.287           0.181
-``clk`` mean, 13,933 registers         3.582                    1.996           1.310
-``clk`` at 16 SRAM clock pins          3.374 to 3.608 *(est.)*  1.893 to 2.032  1.240 to 1.342 *(est.)*
-``clk`` latest sink, late derate       3.980                    2.232           1.462
-``clk`` earliest sink, early derate    3.147                    1.747           1.151
-``pclk`` mean, 86 registers            1.235                    0.713           0.477
+``clk`` latest sink                    **3.598**                **2.007**       **1.308**
+``clk`` earliest sink                  2.942                    1.663           1.097
+``clk`` skew                           0.656                    0.344           0.211
+``clk`` mean, 13,933 registers         3.351                    1.875           1.234
+``clk`` at 16 SRAM clock pins          3.191 to 3.491 *(est.)*  1.800 to 1.966  1.188 to 1.286 *(est.)*
+``clk`` latest sink, late derate       3.777                    2.108           1.374
+``clk`` earliest sink, early derate    2.795                    1.580           1.042
+``pclk`` mean, 86 registers            1.048                    0.618           0.414
 =====================================  =======================  ==============  =======================
 
-The latest sink is ``u_window.entry_pages[98]`` at ss, behind a clock gate,
-and ``u_reply.place_reply_address[56]`` at tt and ff. The port budgets of
-section 4 count from the register mean, and the neighbours' trees (the memory
-controller's AXI flops, the lane controllers' virtual-channel flops, the APB
-interconnect) balance against it.
+Release 1.0 (run 28) gave 3.790 ns at the latest sink and 0.478 ns of skew at
+ss. Release 1.1 is 0.192 ns earlier at the latest sink and its skew is
+0.178 ns larger, still within 0.7 ns. The latest sink is
+``u_window.entry_transaction[17]`` at ss, behind a clock gate, and
+``u_window.state[0]`` at tt and ff. The port budgets of section 4 count from
+the register mean, and the neighbours' trees (the memory controller's AXI
+flops, the lane controllers' virtual-channel flops, the APB interconnect)
+balance against it.
 
 The SDC's driver gives the ``clk`` pin a rising edge of 61 ps (20 to 80%) at
-ss, 36 ps at tt and 26 ps at ff, and its delay into the pin's load adds 32 ps,
+ss, 36 ps at tt and 26 ps at ff, and its delay into the pin's load adds 31 ps,
 18 ps and 13 ps ahead of the root buffer. The latest sink is given below for a
 set transition at the pin in place of the driver, counted from the pin's own
 50% point.
@@ -79,46 +84,52 @@ set transition at the pin in place of the driver, counted from the pin's own
 ===========================  ============  ============  ============
 Transition at ``clk`` (ns)   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ===========================  ============  ============  ============
-0, ideal edge                3.732         2.095         1.373
-0.10                         3.777         2.131         1.400
-0.15                         3.800         2.147         1.410
-0.20                         3.823         2.163         1.417
-0.30                         3.865         2.192         1.430
-0.50                         3.949         2.230         1.438
-1.50                         4.248         2.343         1.428
+0, ideal edge                3.540         1.977         1.289
+0.10                         3.584         2.013         1.316
+0.15                         3.607         2.029         1.326
+0.20                         3.630         2.045         1.333
+0.30                         3.672         2.074         1.345
+0.50                         3.756         2.112         1.354
+1.50                         4.056         2.225         1.344
 ===========================  ============  ============  ============
 
-At ss the latest sink reaches 3.8 ns at 0.151 ns (run 28), so the chip's clock
-generator must deliver a transition of at most 0.15 ns at the ``clk`` pin.
+At ss the latest sink reaches 3.8 ns at 0.648 ns (run 34), so the chip's clock
+generator must deliver a transition of at most 0.65 ns at the ``clk`` pin. At
+the SDC's 61 ps edge the block leaves 0.202 ns of the 3.8 ns to an ECO or to
+the balance of the neighbours' trees.
 
 The Liberty views carry the arrival as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin, single values that do not change
 with the transition at the pin. The views are written without a driving cell
 on the clocks, so these values count from an ideal edge at the pin. They are
-lower than the figures above by 58 ps at ss, 30 ps at tt and 20 ps at ff at
-every ``clk`` sink alike, and by 0.56 ns, 0.32 ns and 0.21 ns for ``pclk``.
+lower than the figures above by 58 ps at ss, 30 ps at tt and 19 ps at ff at
+every ``clk`` sink alike, and by 0.42 ns, 0.25 ns and 0.16 ns for ``pclk``.
 The two are compared at ss below.
 
 ========================================  ======  ======  ========  ==============  ===========
-Arrival at ss (ns), run 28                Latest  Mean    Earliest  SRAM pins       ``pclk``
+Arrival at ss (ns), run 34                Latest  Mean    Earliest  SRAM pins       ``pclk``
 ========================================  ======  ======  ========  ==============  ===========
-SDC's ``clkbuf_8`` on the clock pins      3.790   3.582   3.312     3.374 to 3.608  1.235
-Same SDC without the driver               3.732   3.524   3.254     3.316 to 3.550  0.675
-Liberty views and their arrival report    3.732   3.524   3.254     3.316 to 3.550  0.675
+SDC's ``clkbuf_8`` on the clock pins      3.598   3.351   2.942     3.191 to 3.491  1.048
+Same SDC without the driver               3.540   3.294   2.884     3.133 to 3.434  0.633
+Liberty views and their arrival report    3.540   3.294   2.884     3.133 to 3.434  0.633
 ========================================  ======  ======  ========  ==============  ===========
 
-The driver accounts for the whole difference. Of the 58 ps on ``clk``, 32 ps
-is the ``clkbuf_8``'s delay into the pin's load and 26 ps is the root buffer's
-slower response to the driver's 61 ps edge. The root's output edge is
-0.314 ns either way, so every later stage is unchanged. The ``pclk`` pin
-drives a 0.19 pF net, on which the ``clkbuf_8`` gives a 0.50 ns edge and
-takes 0.36 ns to the first buffer. Nothing else differs. The views' SPEF of
-each corner equals sign-off's extraction but for its header, both read the
-rising edge at every sink, SRAM clock pins included, and both take each sink
-midway between its derated early and late arrival. A chip that is timed with
-the views must add its own clock source's delay and edge at the pin, which
-for ``clk`` is about 45 ps per 0.1 ns of transition at ss, 36 ps at tt and
-27 ps at ff, as the table of transitions shows.
+The driver accounts for the whole difference, as in release 1.0. On ``clk``
+the ``clkbuf_8``'s delay into the pin's load and the root buffer's slower
+response to the driver's edge make up the 58 ps, and every later stage is
+unchanged. The ``pclk`` pin drives a 0.13 pF net, on which the ``clkbuf_8``
+is slower still. The views' SPEF of each corner equals sign-off's extraction
+but for its header, both read the rising edge at every sink, SRAM clock pins
+included, and both take each sink midway between its derated early and late
+arrival. A chip that is timed with the views must add its own clock source's
+delay and edge at the pin, which for ``clk`` is about 44 ps per 0.1 ns of
+transition at ss, 36 ps at tt and 27 ps at ff, as the table of transitions
+shows.
+
+The tree is balanced at the tree stage on global routes, where the latest sink
+reads 3.811 ns at ss against 3.598 ns on sign-off's parasitics of the routed
+layout (run 34). The tree stage's figure is thus 0.213 ns pessimistic, and
+only the figures above, from the routed layout, describe the block.
 
 3 Resets
 ========
@@ -129,7 +140,7 @@ each through its own two-flop synchronizer. Each must be held low for at least
 x = 38.87 um, beside ``clk``, and ``presetn`` at x = 44.39 um, both on the
 south edge. Only their wire delay to the synchronizers is bounded (13.333 ns,
 no hold check), which the models give as a setup arc to ``clk`` and ``pclk``.
-``rst_n`` loads its driver with 78 to 87 fF (run 28).
+``rst_n`` loads its driver with 21 to 23 fF (run 34).
 
 ``rst_n`` must be the core reset shared by the memory controller and the lane
 controllers' virtual-channel interfaces. A core reset then leaves no partial
@@ -239,16 +250,16 @@ South  ``scan_in[0:7]``                                       8  x 278.99 to 298
 South  ``scan_out[0:7]``                                      8  x 301.07 to 320.39
 =====  ==================================================  ====  ======================
 
-====  =====  ======  ==========  ==========  ===================  =================
+====  =====  ======  ==========  ==========  ===================  ================
 Net   Layer  Straps  Width (um)  Pitch (um)  Centre lines (um)    Extent in x (um)
-====  =====  ======  ==========  ==========  ===================  =================
-VGND  met5       75  1.60        27.20       y 24.48 to 2,037.28  16.56 to 3,072.80
-VPWR  met5       75  1.60        27.20       y 38.08 to 2,050.88  16.56 to 3,072.80
-====  =====  ======  ==========  ==========  ===================  =================
+====  =====  ======  ==========  ==========  ===================  ================
+VGND  met5       75  4.80        27.20       y 24.48 to 2,037.28  0.00 to 3,089.36
+VPWR  met5       75  4.80        27.20       y 38.08 to 2,050.88  0.00 to 3,089.36
+====  =====  ======  ==========  ==========  ===================  ================
 
 .. END generated pin table
 
-The load that each input presents to its driver was measured on run 28's
+The load that each input presents to its driver was measured on run 34's
 final database with sign-off's parasitics of that layout, one corner a
 session (``make pin-loads``). It is the capacitance of the port's net, the
 wire together with the cell input pins on it, as the larger of rise and
@@ -259,27 +270,32 @@ and drive nothing.
 ==========  =================================  =====  ===========  ============  ============  ============
 Interface   Input ports                        Ports  Pins at tt   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ==========  =================================  =====  ===========  ============  ============  ============
-SpaceFibre  ``sf<n>_rx_data``                    128  2.5          4.9 to 44.0   4.8 to 40.0   4.7 to 37.1
-SpaceFibre  ``sf<n>_rx_eop``,                     12  2.5 to 3.4   5.0 to 37.1   4.9 to 35.3   4.8 to 32.2
+SpaceFibre  ``sf<n>_rx_data``                    128  2.5 to 4.9   4.8 to 49.7   4.7 to 45.2   4.6 to 41.6
+SpaceFibre  ``sf<n>_rx_eop``,                     12  1.7 to 4.9   3.6 to 40.5   3.6 to 38.5   3.6 to 35.8
             ``sf<n>_rx_valid``,
             ``sf<n>_tx_ready``
-AXI         ``axi_wready``, ``axi_awready``,       3  2.5          6.6 to 7.8    6.5 to 7.6    6.2 to 7.2
+AXI         ``axi_wready``, ``axi_awready``,       3  2.5          5.8 to 8.0    5.7 to 7.7    5.5 to 7.2
             ``axi_arready``
-AXI         ``axi_bid``, ``axi_bresp``,            7  1.7 to 2.6   4.9 to 9.9    5.1 to 9.8    4.8 to 9.2
+AXI         ``axi_bid``, ``axi_bresp``,            7  2.5          6.0 to 131.0  6.0 to 129.5  5.7 to 114.8
             ``axi_bvalid``
-AXI         ``axi_rdata``                        128  1.7 to 5.3   4.1 to 87.1   4.2 to 83.1   4.0 to 73.3
-AXI         ``axi_rid``, ``axi_rresp``,            8  2.5 to 8.8   7.0 to 71.1   7.0 to 68.8   6.6 to 62.8
+AXI         ``axi_rdata``                        128  1.7 to 3.4   4.1 to 64.9   4.1 to 63.8   4.0 to 59.4
+AXI         ``axi_rid``, ``axi_rresp``,            8  2.5 to 6.1   6.2 to 49.9   6.2 to 48.0   6.0 to 44.9
             ``axi_rlast``, ``axi_rvalid``
-APB         ``apb_sel``, ``apb_enable``,          13  4.2 to 9.6   6.8 to 55.0   6.7 to 52.8   6.7 to 48.8
+APB         ``apb_sel``, ``apb_enable``,          13  4.2 to 9.6   6.6 to 56.3   6.5 to 54.6   6.4 to 50.2
             ``apb_write``, ``apb_addr[11:2]``
-APB         ``apb_wdata``                         32  2.5 to 4.9   7.3 to 30.7   7.2 to 28.1   7.1 to 26.1
-Clock       ``clk``                                1  7.9          10.1          10.0          9.9
-Clock       ``pclk``                               1  7.9          188.7         189.1         181.1
-Reset       ``rst_n``                              1  14.3         86.9          85.2          77.5
-Reset       ``presetn``                            1  9.6          50.2          48.2          45.7
-Scan        ``scan_en``, ``scan_mode``             2  7.9 to 14.3  10.8 to 38.6  10.6 to 36.6  10.4 to 34.8
-Scan        ``scan_in``                            8  2.5          3.7 to 4.8    3.6 to 4.5    3.6 to 4.4
+APB         ``apb_wdata``                         32  2.5 to 4.9   5.0 to 32.8   4.9 to 29.4   4.7 to 27.0
+Clock       ``clk``                                1  7.9          10.0          9.9           9.8
+Clock       ``pclk``                               1  8.8          134.2         139.3         132.4
+Reset       ``rst_n``                              1  9.6          22.6          22.2          21.0
+Reset       ``presetn``                            1  9.6          64.2          62.5          58.8
+Scan        ``scan_en``, ``scan_mode``             2  7.9 to 14.3  23.4 to 97.9  21.9 to 92.0  20.8 to 86.3
+Scan        ``scan_in``                            8  2.5          3.7 to 4.2    3.6 to 4.0    3.5 to 4.0
 ==========  =================================  =====  ===========  ============  ============  ============
+
+The largest loads are wire. Of the 131 fF of ``axi_bid[2]`` at ss, 129 fF
+is its net's wire, and ``axi_bid[3]`` and ``scan_en`` follow at 115 fF and
+98 fF. Sign-off times the port budgets of section 4 with these loads on the
+SDC's ``buf_4`` driver.
 
 5 Memory controller
 ===================
@@ -303,32 +319,39 @@ order and interleaves their read beats.
 6 Power
 =======
 
-The supply pins are the met5 straps of the table in section 4, which carry
-nothing but ``VPWR`` and ``VGND`` and run from the west to the east core edge.
-Signals use met1 to met4, and the LEF abstract obstructs every layer from
-li1 to met5 over the block, up to its top strap. The chip's grid joins the block at both ends of every
-met5 strap and nowhere else. The feed points of the block's static drop
-analysis lie on the strap centre lines 0.8 um inside those ends, at
-x = 17.36 um and x = 3,072.00 um (signoff/rmap_target.feeds.toml, written by
-``make feed-points``).
+The supply pins are the met5 straps of the table in section 4, 4.8 um wide
+at a pitch of 27.2 um, which carry nothing but ``VPWR`` and ``VGND`` and run
+across the block from the west die edge (x = 0) to the east die edge
+(x = 3,089.36 um). The LEF abstract shows each strap as a pin along its
+length and at both edges, so the chip's met5 grid joins the straps by
+abutment at the edges. Signals use met1 to met4, and the abstract obstructs
+every layer from li1 to met5 over the block. The grid is derived in the
+Tanigawa-RMAP Floorplan, section 5.
 
-From those points the block drops 0.44% on ``VPWR`` and 0.43% on ``VGND``
-(run 28) against a limit of 3% per rail, with each SRAM taken as 8 mW
-*(est.)*. The chip's own drop to the feed points adds to it, so the chip
-budget must leave the block its 3%. The block takes 171.3 mW at tt on the
-bench workload, 97.3 mW of it in the SRAMs *(est.)* (run 28). Fed from the
-west ends alone, run 28 drops 1.36% on ``VPWR`` and 1.33% on ``VGND``, so the
-block meets its limit without any feed on the east edge.
+The west ends must be fed. The east edge abuts the memory controller, which
+may feed the same straps at x = 3,089.36 um but need not. The feed points of
+the block's static drop analysis lie on the strap centre lines 0.8 um inside
+the die edges, at x = 0.80 um and x = 3,088.56 um
+(signoff/rmap_target.feeds.toml, written by ``make feed-points``).
 
-From release 1.1 the met5 straps are 4.8 um wide at the same 27.2 um pitch
-and run to the west and east die edges (x = 0 and x = 3,089.36 um), where
-the LEF abstract shows them as pins, so the chip's grid joins them by
-abutment (Tanigawa-RMAP Floorplan, section 5). The west ends must be fed.
-The east edge abuts the memory controller, which may feed the same straps
-at x = 3,089.36 um but need not. On run 31's layout with this grid the
-block drops 0.25% fed at both ends and 0.67% fed from the west ends alone,
-and no strap or via is over the kit's current-density limit in either case
-(Tanigawa-RMAP Floorplan, section 5.5).
+The drops of run 34 are given below against a limit of 3% per rail, with
+each SRAM taken as 8 mW *(est.)*. The both-ends figures are from the whole
+sign-off run, the west-only figures from a sign-off run of the drop check
+alone with the east feed points removed. The chip's own drop to the edge
+adds to these, so the chip budget must leave the block its 3%.
+
+===========================  ===============  ===============  =====================
+Fed from                     ``VPWR``         ``VGND``         Release 1.0 (run 28)
+===========================  ===============  ===============  =====================
+West and east ends           4.45 mV, 0.25%   4.43 mV, 0.25%   0.44% and 0.43%
+West ends alone              11.8 mV, 0.65%   12.1 mV, 0.67%   1.36% and 1.33%
+===========================  ===============  ===============  =====================
+
+The block meets its limit without any feed on the east edge. No strap or via
+is over the kit's current-density limit in either case: the highest is a via4
+cut at 0.606 of its limit fed at both ends and 0.836 fed from the west alone
+(``make check-current``). The block takes 171.3 mW at tt on the bench
+workload, 97.3 mW of it in the SRAMs *(est.)* (run 34).
 
 7 Scan
 ======
@@ -352,11 +375,12 @@ Liberty view is read back in a fresh session. Its file and library name must
 carry its mode and corner, and the ports that its mode constrains must have
 timing arcs. The abstract is read back against the die and the ports of the
 plain netlist, and every supply pin of every instance in the supply netlist
-must be connected (run 28: 545,659 instances, 1,040,004 connections to each
+must be connected (run 34: 543,680 instances, 1,036,046 connections to each
 of ``VPWR`` and ``VGND``). The abstract check also reports how far the met5
 shapes of each supply pin stay from each die edge, and ``VIEWS_EDGE_PINS``
-names the edges that they must reach. On run 28 the straps end 16.56 um
-inside the west and east edges, so none reaches an edge. ``make
+names the edges that they must reach (west and east). On run 34, 150 of the
+225 met5 pin shapes of each supply reach each of those edges. Each strap's
+pin has three shapes, one along the strap and one at each edge. ``make
 views-check-faults`` shows each of these checks failing on a damaged input.
 
 The views of one revision are listed below.

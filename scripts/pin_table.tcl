@@ -166,7 +166,9 @@ foreach net [lsort [dict keys $supplies]] {
             lappend xs [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
         }
     }
-    set ys [lsort -real $ys]
+    # A strap's pin has a box along the whole strap and one at each die edge
+    # that it reaches, so the straps are counted by centre line.
+    set ys [lsort -real -unique $ys]
     set layers [lsort -unique $layers]
     set widths [lsort -unique $widths]
     if {[llength $layers] != 1 || [llength $widths] != 1} { error "$net pins on layers $layers, widths $widths" }
