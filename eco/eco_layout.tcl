@@ -664,34 +664,59 @@ global_route -end_incremental -allow_congestion -congestion_report_file [file jo
 route_round 0
 
 # ------------------------------------------------------------------------------
-# Antennas of the changed nets
+# Antennas
 # ------------------------------------------------------------------------------
 
-# Only the nets that the ECO rerouted are judged and repaired: the base
-# carries antenna violations of its own (on the pending list), and a global
-# repair_antennas would add diodes and new routes across the whole block. A
-# violating net gets a diode beside each of its input pins.
+# The whole block is judged after each route: a new register's scan enable
+# and reset join base nets that are not rerouted whole, and the router may
+# move base wires beside the new cells. In run 35 a check of the rerouted
+# nets alone missed net2655, whose new branch to a scan enable pin left met2
+# over the side-area ratio. A diode goes beside each pin that the check
+# names.
+proc antenna_pins {name} {
+    report_to $name {
+        check_antennas -verbose
+    }
+    set file [open [file join $::env(REPORT_DIR) $name]]
+    set pins {}
+    set found ""
+    set net ""
+    set pin ""
+    foreach line [split [read $file] "\n"] {
+        regexp {^Net:\s+(\S+)} $line -> net
+        regexp {^\s+Pin:\s+(\S+)} $line -> pin
+        if {[string match "*(VIOLATED)*" $line] && ![dict exists $pins $net $pin]} { dict set pins $net $pin 1 }
+        regexp {ANT-0002\] Found (\d+) net violations} $line -> found
+    }
+    close $file
+    if {$found eq "" || $found != [dict size $pins]} {
+        error "eco_layout: $name gives [dict size $pins] violating nets against the count '$found'"
+    }
+    return $pins
+}
+
 set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
 set diode_limit  60
 set diodes       {}
-for {set round 1} {$round <= 2} {incr round} {
-    set violators {}
-    foreach net $touched {
-        if {[check_antennas -net [$net getName]]} { lappend violators $net }
-    }
-    # The names go out by puts, since the logger reads braces in a message as
-    # format fields.
-    puts "eco_layout: antenna round $round, [llength $violators] changed nets over the ratio: [join [lmap net $violators { $net getName }]]"
-    if {![llength $violators]} break
+set rounds       3
+for {set round 1} {1} {incr round} {
+    set violations [antenna_pins eco_antennas_$round.txt]
+    puts "eco_layout: antenna round $round, [dict size $violations] nets over the ratio: [dict keys $violations]"
+    if {![dict size $violations]} break
+    if {$round == $rounds} { error "eco_layout: antenna violations left after [expr {$rounds - 1}] diode rounds" }
 
     global_route -start_incremental
     set added {}
-    foreach net $violators {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode_master} continue
+    set violators {}
+    dict for {net_name pins} $violations {
+        set net [$block findNet $net_name]
+        lappend violators $net
+        foreach pin_name [dict keys $pins] {
+            set slash [string last / $pin_name]
+            set inst [find_inst [string range $pin_name 0 $slash-1]]
             set diode [odb::dbInst_create $block $diode_master eco_antenna[expr {[llength $diodes] + [llength $added]}]]
             [$diode findITerm DIODE] connect $net
-            $diode setLocation {*}[[$iterm getInst] getLocation]
+            $diode setLocation {*}[$inst getLocation]
             $diode setPlacementStatus PLACED
             lappend added $diode
         }
@@ -712,10 +737,6 @@ for {set round 1} {$round <= 2} {incr round} {
     set diodes [concat $diodes $added]
 }
 utl::report "eco_layout: [llength $diodes] diodes added"
-
-report_to eco_antennas.txt {
-    check_antennas -verbose
-}
 
 set open [open_nets [trunk_nets]]
 if {[dict size $open]} { error "eco_layout: clock trunks left open: $open" }

@@ -55,11 +55,33 @@ module rmap_read_reserve
   assign rdata_enable_eco = rdata_enable_next || (config_select && cfg_read_reserve);
 
   // reserve flag of the page allocator
+  logic reserve_clear;
+  logic reserve_next;
+
+  if (RESERVE_PAGES != 4) begin : g_reserve_pages
+    $error("rmap_read_reserve: the flag's last gate is cut for RESERVE_PAGES = 4");
+  end
+
+  // Bit 0 of the free count's next state settles last in the base (the
+  // count's increment), so it enters the flag's last gate, a kit cell kept by
+  // name. The flag is set when the count is at most 4: bits 5 to 3 clear, and
+  // bit 2 only with bits 1 and 0 clear.
+  assign reserve_clear = !cfg_read_reserve ||
+                         (read_ahead_free_next[5:3] != 3'd0) ||
+                         (read_ahead_free_next[2] && read_ahead_free_next[1]);
+
+  sky130_fd_sc_hd__a21oi_1 u_reserve_last (
+    .A1 (read_ahead_free_next[2]),
+    .A2 (read_ahead_free_next[0]),
+    .B1 (reserve_clear),
+    .Y  (reserve_next)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ra_reserve <= 1'b0;
     end else begin
-      ra_reserve <= cfg_read_reserve && (read_ahead_free_next <= 6'(RESERVE_PAGES));
+      ra_reserve <= reserve_next;
     end
   end
 
