@@ -685,7 +685,7 @@ proc antenna_pins {name} {
     foreach line [split [read $file] "\n"] {
         regexp {^Net:\s+(\S+)} $line -> net
         regexp {^\s+Pin:\s+(\S+)} $line -> pin
-        if {[string match "*(VIOLATED)*" $line] && ![dict exists $pins $net $pin]} { dict set pins $net $pin 1 }
+        if {[string match "*(VIOLATED)*" $line]} { dict set pins $net $pin 1 }
         regexp {ANT-0002\] Found (\d+) net violations} $line -> found
     }
     close $file
@@ -701,6 +701,8 @@ set diodes       {}
 set rounds       3
 for {set round 1} {1} {incr round} {
     set violations [antenna_pins eco_antennas_$round.txt]
+    # The names go out by puts, since the logger reads braces in a message as
+    # format fields.
     puts "eco_layout: antenna round $round, [dict size $violations] nets over the ratio: [dict keys $violations]"
     if {![dict size $violations]} break
     if {$round == $rounds} { error "eco_layout: antenna violations left after [expr {$rounds - 1}] diode rounds" }

@@ -30,7 +30,7 @@ stops the stage when violations remain after two diode rounds.
 
 The ECO was laid on run 34's base (``make eco BUILD_DIR=build/rmap_v11
 ECO_BUILD=build/rmap_v12_eco``, four threads, 30 minutes with the final
-stage)::
+stage), with the ECO code that commit f7fff25 holds::
 
    eco_layout: 57 cells added, wires of 41 nets removed
    eco_layout: antenna round 1, 3 nets over the ratio: net2655 net8997 eco_reserve_tap2

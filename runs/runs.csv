@@ -37,7 +37,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 33_clock_routed_first,f687eef,trial,,,,,0,,"clock nets routed first on run 28's 4_cts (met2 to met4) and held through the signal route: 4008 of 4008 clock nets kept, 0 violations; clock at ss 3.654 ns on clock-only routes and 3.859 ns with signals; 147 clock nets over the antenna ratio"
 34_trunks_held_in_repair_rounds,0632964,signoff,0.152,0.00,0.055,0,0,936971,make signoff-base from run 31's detailed route (same SHA-256) with trunks held in repair/hold/antenna rounds and the clock passes removed; sign-off 30 passed and record failed on runs/signoff.csv of release 1.0 (wire length -3.7%; rows renewed by --record; second whole run SIGNOFF PASS 31 passed); clock check 3.598 ns at ss skew 0.656 ns; tree stage 3.811 ns; drop 0.247% both ends 0.672% west; check-current via4 0.606/0.836; PASS 15 views
 35_eco_on_run34,0632964,eco,-0.284,,0.054,,0,937545,ECO on run 34's final: 57 cells (58 by eco_compare) none moved; 3183 of 3183 clock nets keep wires; scan_balance passes (chains 1 and 3 at 1991); sign-off slack fails at ss -0.284 ns u_window.state[6] to read_ahead_reserve (launch leaf late on the new tree); whole ECO sign-off not run
-36_eco_flag_last_gate,c6a025d,eco,-0.093,,0.054,,0,937538,ECO on run 34's final with the flag's last gate an a21oi_1 on bit 0 of the free count's next state and antenna rounds judged on the whole block: antenna nets 1 to 0 (3 diodes); setup at ss -0.093 ns by the flow's extraction on bit 5 through three ECO gates; 60 cells by eco_compare; 151 other nets with other wires; sign-off not run
+36_eco_flag_last_gate,f7fff25,eco,-0.093,,0.054,,0,937538,ECO on run 34's final with the flag's last gate an a21oi_1 on bit 0 of the free count's next state and antenna rounds judged on the whole block: antenna nets 1 to 0 (3 diodes); setup at ss -0.093 ns by the flow's extraction on bit 5 through three ECO gates; 60 cells by eco_compare; 151 other nets with other wires; sign-off not run
 37_eco_flag_wide_last_gate,c6a025d,eco,-0.133,,0.054,,0,937564,last gate a2111oi on bits 0 4 and 5 (sized to a2111oi_4; needed -skip_pin_swap after ODB-0372); bit 0 hung on a tap buffer and the gate's rising output 0.737 ns; setup at ss -0.133 ns; not kept
 38_eco_every_wire_held_trial,c6a025d,trial,,,,,0,,every unchanged base wire held in the ECO's routes (about 89000 nets) with 116 or 117 nets under new cells routed again: detailed routes converge to 0 violations but 21 then 16 removed nets left without wire; not kept
 39_signoff_base_from_empty_folder,c6a025d,signoff,0.152,0.00,0.055,0,0,936971,make signoff-base in a clone whose build folder began empty: status 0 in 12023 s; every stage's database has run 34's SHA-256; SIGNOFF PASS rmap_target 30 passed (lock not applicable); scan-sim xcheck clock floorplan current checks pass
