@@ -34,7 +34,7 @@ four series PMOS devices takes 0.737 ns::
 The what-if had missed both the tap buffer and the wire. The run is worse
 than run 36 (-0.093 ns), so its logic and the pin-swap option were not
 kept; main holds run 36's ECO. Sign-off and the ECO checks were not run on
-this layout.
+this layout. The layout picture is ``img/37_eco_routed.png``.
 
 ============================  ===========  ===========
 Figure                        Run 36       Run 37

@@ -34,3 +34,16 @@ this way, the ECO would still route again the 116 or 117 nets under its
 cells, about as many as the router moves now, so the whole method gains
 only if the cells are also kept off base wires, or the conflict is judged
 on the cells' own li1 and met1 shapes rather than their outlines.
+
+The trial is set against run 36 below.
+
+================================  ===============  ===============
+Figure                            Run 36           Run 38, second
+================================  ===============  ===============
+Base wires held in the routes     clock nets       about 89,000
+Violations after the first route  0                0
+Nets rerouted for new cells       not counted      117
+Connected nets without wire       0                16
+================================  ===============  ===============
+
+No final layout was written, so there is no picture.

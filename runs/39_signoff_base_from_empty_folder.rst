@@ -32,4 +32,15 @@ release 1.0's clean runs. Sign-off's figures equal run 34's: setup
 check passed against runs/signoff.csv as renewed from run 34.
 ``check-current-faults`` failed on each of its damaged inputs as it should.
 
+The layout is run 34's, whose picture is ``img/34_routed.png``.
+
+======================  ==========================  ==========================
+Figure                  Run 34 (cached stages)      Run 39 (empty folder)
+======================  ==========================  ==========================
+``6_final.odb``         ad730464...                 ad730464...
+Setup at ss, hold       +0.152 ns, +0.055 ns        +0.152 ns, +0.055 ns
+DRC time                2,328 s                     1,970 s
+Sign-off                31 passed                   30 passed, lock n/a
+======================  ==========================  ==========================
+
 Not run here: the ECO revision, ``signoff run --release``, the views.
