@@ -236,7 +236,7 @@ open, is listed below with the run that gave each figure.
 | ECO that keeps the frozen wires | the ECO holds the clock nets; the final stage keeps whole trunks; `eco_compare` fails on any clock wire that differs; `eco-checks` add the four-state and floorplan checks; new flops go to the shortest chains | run 35 on run 34's base: 3,183 of 3,183 clock nets keep their wires, scan balance passes (chains 1 and 3 at 1,991); shift simulation, four-state check and clock check pass (latest sink 3.600 ns at ss, skew 0.658 ns); `eco-check-faults` fail on each damaged input. Run 36 (the flag's last gate on the latest bit, antenna rounds on the whole block): sign-off's antenna check passes, setup -0.093 ns at ss by sign-off (signoff/pending); 151 other nets that the ECO did not change have other wires (117 in run 35); run 37 (three bits in one last gate) -0.133 ns, not kept; run 38 (every unchanged wire held) routes clean but leaves 16 removed nets without wire, not kept; the whole ECO sign-off run was not run on run 36 |
 | Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | run 34: PASS 15 views; the ECO's views not built on main's layout |
 | Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2) | Floorplan tables regenerated from run 34; the Integration Notes give run 34's clock arrivals, transitions, views' arrivals, input loads, drops and supply pins (commit a756051); the release note 1.1 is not written |
-| Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); the second whole run at d214069 ends in `SIGNOFF PASS rmap_target: 31 passed` (DRC 2,328 s); CI passed from a clean clone with an empty HOME at 7185255 in 635 s, at fd1c88e in 832 s and at dc90b73 in 595 s; run 39 rebuilt it from an empty build folder at c6a025d in 12,023 s with the same SHA-256 at every stage (`SIGNOFF PASS rmap_target: 30 passed`) |
+| Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); the second whole run at d214069 ends in `SIGNOFF PASS rmap_target: 31 passed` (DRC 2,328 s); CI passed from a clean clone with an empty HOME at 7185255 in 635 s, at fd1c88e in 832 s, at dc90b73 in 595 s and at b43a402 in 538 s; run 39 rebuilt it from an empty build folder at c6a025d in 12,023 s with the same SHA-256 at every stage (`SIGNOFF PASS rmap_target: 30 passed`) |
 | Release 1.1 | not built | needs the ECO's setup mended (-0.093 ns at ss), the tree-stage agreement (or its best figure after three attempts; attempts so far: one, direct paths), `make signoff` from an empty build folder, `signoff run --release` on both and the release note |
 
 Left weak or not run in release 1.0:
