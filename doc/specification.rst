@@ -784,10 +784,11 @@ Module                     Change
 =========================  ====================================================
 ``rmap_regs``              READ_RESERVE_ENABLE, one flop set by ``rst_n``,
                            written and read with CONFIG
-``rmap_pages``             the read-ahead reserve, one flop beside the
-                           read-ahead free count, loaded from the count after
-                           this cycle's release, both with and without this
-                           cycle's allocation, selected by the allocation
+``rmap_pages``             the read-ahead reserve, formed from the
+                           registered read-ahead free count and one flop that
+                           holds the enable of the cycle before, which gives in
+                           every cycle the value of a flop loaded from the
+                           count after this cycle's release and allocation
 ``rmap_window``            in A2, a read's pages are refused while the reserve
                            is set and its port is not the holder
 ``rmap_target``            two nets: the enable to the page manager and the
@@ -797,19 +798,24 @@ Module                     Change
 
 Both flops are ordinary flops with an asynchronous reset on ``clk``, mapped
 as the others (``cfg_read_reserve`` to ``dfstp_1`` with its load mux,
-``read_ahead_reserve`` to ``dfrtp_1``), so the ECO joins them to existing
-clock leaves and scan chains like any flop. The flow's synthesis script on the
-patched RTL gives 76,888 cells and 13,941 flops, against 76,266 and 13,939 on
-the base RTL: the two new flops, and 622 more cells in all, because the flat
-mapping changes cell choices across the design (the counts per cell type
-differ by 2,958 in all). The added logic alone, cut at the base nets that it
-joins and mapped by the same script, is 37 gates and the two flops. A
-resynthesized netlist is therefore not the ECO netlist: the ECO copies the
-new logic into the frozen database at the nets where it joins, and the
-budget of 250 added or moved cells counts that patch. Only registers keep
-their names in the netlist; the read-ahead claim's flops
-(``u_window.claim_valid`` and ``claim_port``) feed a few gates of the read
-condition that the new term joins, and locate it.
+``reserve_armed``, the enable's copy, to ``dfrtp_1``), so the ECO joins them
+to existing clock leaves and scan chains like any flop. The reserve was at
+first itself a flop loaded from the count's next state; that state settles
+late in the cycle, behind the allocation, and the ECO's path into the flop
+missed setup by 0.093 ns at ss (run 36), so the patch now forms the reserve
+from the registered count, which is ready early in the cycle, with the same
+value in every cycle. The flow's synthesis script on the patched RTL gives
+76,409 cells and 14,021 flops, against 76,336 and 14,019 on the base RTL
+(``make eco-synth`` for run 40, and run 34's synthesis): the two new flops,
+and 73 more cells in all, because the flat mapping changes cell choices
+across the design (the counts per cell type differ by 2,123 in all). The
+added logic alone, cut at the base nets that it joins and mapped by the same
+script, is 42 gates and the two flops. A resynthesized netlist is therefore
+not the ECO netlist: the ECO copies the new logic into the frozen database at
+the nets where it joins, and the budget of 250 added or moved cells counts
+that patch. Only registers keep their names in the netlist; the read-ahead
+claim's flops (``u_window.claim_valid`` and ``claim_port``) feed a few gates
+of the read condition that the new term joins, and locate it.
 
 The revision's bench runs the twelve base runs with the rule at its reset
 value, so that every base check holds with the rule on, and four runs of its

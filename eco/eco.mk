@@ -241,6 +241,7 @@ eco-check-faults: $(ECO_BUILD)/6_final.odb
 	python3 scripts/eco_faults.py --def $(ECO_BUILD)/6_final.def --netlist $(ECO_BUILD)/6_final.v --out $(ECO_FAULTS)
 	$(call expect_failure,$(ECO_COMPARE_BASE) --eco-def $(ECO_FAULTS)/moved.def --eco-netlist $(ECO_BUILD)/6_final.v,moved_cells,over the limit)
 	$(call expect_failure,$(ECO_COMPARE_BASE) --eco-def $(ECO_FAULTS)/moved_wire.def --eco-netlist $(ECO_BUILD)/6_final.v,moved_wire,wire of clock net clk_root_net differs)
+	$(call expect_failure,$(ECO_COMPARE_BASE) --eco-def $(ECO_FAULTS)/moved_signal.def --eco-netlist $(ECO_BUILD)/6_final.v,moved_signal,wire of net _[0-9]*_ differs)
 	$(call expect_failure,$(ECO_COMPARE_BASE) --eco-def $(ECO_BUILD)/6_final.def --eco-netlist $(ECO_FAULTS)/stray_clock.v,stray_clock,no clock net of the base)
 	$(call expect_failure,$(ECO_COMPARE_BASE) --eco-def $(ECO_BUILD)/6_final.def --eco-netlist $(ECO_FAULTS)/other_leaf.v,other_leaf,lost)
 	$(call expect_failure,python3 scripts/scan_sim.py --netlist $(ECO_FAULTS)/unstitched.v --chains $(ECO_BUILD)/reports/scan_chains.txt --work $(ECO_FAULTS)/scan_unstitched,unstitched_flop,chains lost bits)

@@ -50,6 +50,13 @@ global_route -start_incremental
 # Netlist edits
 # ------------------------------------------------------------------------------
 
+# pins of each base net, to tell at routing which nets changed
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+}
+set base_pins {}
+foreach net [$block getNets] { dict set base_pins [$net getName] [net_pins $net] }
+
 source $::env(EDITS)
 
 proc find_inst {name} {
@@ -310,35 +317,106 @@ proc clock_nets {} {
     return $nets
 }
 
-# The clock wires are held through the detailed route (Routing, below), so
-# new cells are kept off their shapes on li1 and met1 by placement blockages
-# while they are legalized. A cell under a held wire leaves shorts that the
-# router cannot clear: in run 32, with every routed net held, 104 violations
-# (81 shorts on met1) were left after 14 iterations, when it was stopped.
-proc block_clock_sites {} {
-    set blockages {}
-    foreach net [clock_nets] {
-        if {[$net getWire] eq "NULL"} continue
+# Every base wire is held through the detailed routes (Routing, below), so
+# new cells are kept off the li1 and met1 shapes of every routed net by
+# placement blockages while they are legalized. A cell under a held wire
+# leaves shorts that the router cannot clear (run 32: with every routed net
+# held, 104 violations, 81 of them shorts on met1, after 14 iterations), and
+# a net whose wire is removed only because a cell was placed over it got no
+# guides from the incremental global route (run 38: 16 nets left without
+# wire). The shapes are read once for each placement, binned in tiles of
+# 100 um, and those of the tiles within 150 um of a new cell are blocked.
+set wire_tile  [expr {100 * [$block getDbUnitsPerMicron]}]
+set wire_reach [expr {150 * [$block getDbUnitsPerMicron]}]
+
+proc read_wire_sites {} {
+    set ::wire_bins {}
+    set ::blocked_tiles {}
+    set ::blocked_rects {}
+    set ::wire_blockages {}
+    set count 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         foreach rect [wire_rects [$net getWire]] {
             lassign $rect shape layer x0 y0 x1 y1
-            if {$layer in {li1 met1}} { lappend blockages [odb::dbBlockage_create $::block $x0 $y0 $x1 $y1] }
+            if {$layer ni {li1 met1}} continue
+            incr count
+            for {set tx [expr {$x0 / $::wire_tile}]} {$tx <= $x1 / $::wire_tile} {incr tx} {
+                for {set ty [expr {$y0 / $::wire_tile}]} {$ty <= $y1 / $::wire_tile} {incr ty} {
+                    dict lappend ::wire_bins $tx,$ty [list $x0 $y0 $x1 $y1 [$net getName]]
+                }
+            }
         }
     }
-    return $blockages
+    utl::report "eco_layout: $count li1 and met1 wire shapes read in [dict size $::wire_bins] tiles"
 }
 
-proc clear_blockages {blockages} {
-    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+proc tiles_near {x0 y0 x1 y1 reach} {
+    set tiles {}
+    for {set tx [expr {($x0 - $reach) / $::wire_tile}]} {$tx <= ($x1 + $reach) / $::wire_tile} {incr tx} {
+        for {set ty [expr {($y0 - $reach) / $::wire_tile}]} {$ty <= ($y1 + $reach) / $::wire_tile} {incr ty} {
+            lappend tiles $tx,$ty
+        }
+    }
+    return $tiles
+}
+
+proc block_wire_sites {insts} {
+    set added 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        foreach tile [tiles_near $x $y $x $y $::wire_reach] {
+            if {[dict exists $::blocked_tiles $tile]} continue
+            dict set ::blocked_tiles $tile 1
+            if {![dict exists $::wire_bins $tile]} continue
+            foreach rect [dict get $::wire_bins $tile] {
+                set box [lrange $rect 0 3]
+                if {[dict exists $::blocked_rects $box]} continue
+                dict set ::blocked_rects $box 1
+                lappend ::wire_blockages [odb::dbBlockage_create $::block {*}$box]
+                incr added
+            }
+        }
+    }
+    return $added
+}
+
+proc clear_wire_sites {} {
+    foreach blockage $::wire_blockages { odb::dbBlockage_destroy $blockage }
+    set ::wire_blockages {}
+    set ::blocked_tiles {}
+    set ::blocked_rects {}
+}
+
+# The base nets whose li1 or met1 shapes, as read, lie under a new cell; the
+# nets in skip are routed again anyway.
+proc nets_under {insts skip} {
+    set names {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set bx0 [$box xMin]; set by0 [$box yMin]; set bx1 [$box xMax]; set by1 [$box yMax]
+        foreach tile [tiles_near $bx0 $by0 $bx1 $by1 0] {
+            if {![dict exists $::wire_bins $tile]} continue
+            foreach rect [dict get $::wire_bins $tile] {
+                lassign $rect x0 y0 x1 y1 name
+                if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0 && ![dict exists $skip $name]} {
+                    dict set names $name [$inst getName]
+                }
+            }
+        }
+    }
+    return $names
 }
 
 # Every other cell is locked, so that only the new ones are legalized.
 proc legalize {} {
+    set added [block_wire_sites $::new_insts]
+    if {$added} { utl::report "eco_layout: $added more wire shapes kept clear of new cells" }
     set locked [lock_others $::new_insts]
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-set clock_sites [block_clock_sites]
-utl::report "eco_layout: [llength $clock_sites] clock wire shapes kept clear of new cells"
+read_wire_sites
 legalize
 
 # ------------------------------------------------------------------------------
@@ -628,7 +706,7 @@ foreach inst $new_insts {
         [[$inst getMaster] getName] [expr {$placed_x / 1000.0}] [expr {$placed_y / 1000.0}] \
         [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / 1000.0}]]
 }
-clear_blockages $clock_sites
+clear_wire_sites
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
@@ -646,18 +724,44 @@ proc destroy_wires {nets} {
     return $destroyed
 }
 
-# The clock wires of the base are held through the detailed route
-# (flow/route_common.tcl). Other nets may still be moved by the router where
-# a new cell or route needs their place.
+# Every base wire but those of the changed nets is held through the
+# detailed routes (flow/route_common.tcl): the trunks as special wiring, the
+# other nets without guides, so that the router neither rips them up nor
+# moves them.
 proc route_round {round} {
-    route_detailed eco_route_drc_$round.rpt [clock_nets]
+    set held 0
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr held }
+    }
+    utl::report "eco_layout: route round $round holds the wires of $held nets"
+    route_detailed eco_route_drc_$round.rpt [$::block getNets]
 }
 
 # Only the changed nets lose their wires. With congestion allowed, the
 # incremental global route reroutes those nets alone: otherwise it removes
 # the wires of every net that crosses an overflowed cell and routes them
-# again.
-set touched [lsort -unique [concat $touched [access_nets]]]
+# again. No other net may have wire under a new cell.
+# A net that a new load joined before it moved to a nearer copy of the
+# signal ends with its base pins, and keeps its wire (run 41: five such nets
+# were routed again).
+set access [lmap net [access_nets] { $net getName }]
+set kept 0
+set changed {}
+foreach net [lsort -unique [concat $touched [access_nets]]] {
+    set name [$net getName]
+    if {$name ni $access && [dict exists $base_pins $name] && [net_pins $net] eq [dict get $base_pins $name]} {
+        incr kept
+        continue
+    }
+    dict set changed $name 1
+}
+set touched [lmap name [dict keys $changed] { $block findNet $name }]
+utl::report "eco_layout: $kept nets that the edits touched end with their base pins and keep their wires"
+set under [nets_under $new_insts $changed]
+if {[dict size $under]} {
+    error "eco_layout: [dict size $under] base nets have li1 or met1 wire under a new cell: [lrange [dict keys $under] 0 9]"
+}
+utl::report "eco_layout: no base net but the changed ones has wire under a new cell"
 set destroyed [destroy_wires $touched]
 utl::report "eco_layout: [llength $new_insts] cells added, wires of $destroyed nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $::env(REPORT_DIR) eco_congestion.rpt]
@@ -668,11 +772,10 @@ route_round 0
 # ------------------------------------------------------------------------------
 
 # The whole block is judged after each route: a new register's scan enable
-# and reset join base nets that are not rerouted whole, and the router may
-# move base wires beside the new cells. In run 35 a check of the rerouted
-# nets alone missed net2655, whose new branch to a scan enable pin left met2
-# over the side-area ratio. A diode goes beside each pin that the check
-# names.
+# and reset join base nets that are not rerouted whole. In run 35 a check of
+# the rerouted nets alone missed net2655, whose new branch to a scan enable
+# pin left met2 over the side-area ratio. A diode goes beside each pin that
+# the check names.
 proc antenna_pins {name} {
     report_to $name {
         check_antennas -verbose
@@ -727,12 +830,19 @@ for {set round 1} {1} {incr round} {
         error "eco_layout: [expr {[llength $diodes] + [llength $added]}] diodes needed, more than $diode_limit"
     }
     global_connect
+    read_wire_sites
+    block_wire_sites $added
     set locked [lock_others $added]
-    set clock_sites [block_clock_sites]
     detailed_placement
-    clear_blockages $clock_sites
     foreach inst $locked { $inst setPlacementStatus PLACED }
+    clear_wire_sites
     check_placement -verbose
+    set skip {}
+    foreach net $violators { dict set skip [$net getName] 1 }
+    set under [nets_under $added $skip]
+    if {[dict size $under]} {
+        error "eco_layout: [dict size $under] base nets have li1 or met1 wire under a new diode: [lrange [dict keys $under] 0 9]"
+    }
     destroy_wires $violators
     global_route -end_incremental -allow_congestion
     route_round $round

@@ -163,7 +163,9 @@ def find_claim_clear(instances, functions, registers):
 
 # Module ports of the new logic and the points of the base that they join:
 # a register output (Q), a register's present next state (D, rewired to the
-# port named after it) or the claim clear term.
+# port named after it) or the claim clear term. The reserve flag reads the
+# read-ahead free count's registers, not their next state, which settles
+# late in the cycle (run 36).
 BINDINGS = {
     "reg_valid":               ("Q", "reg_valid"),
     "reg_write":               ("Q", "reg_write"),
@@ -175,7 +177,7 @@ BINDINGS = {
 for bit in range(2, 12):
     BINDINGS[f"reg_address[{bit}]"] = ("Q", f"reg_address[{bit}]")
 for bit in range(6):
-    BINDINGS[f"read_ahead_free_next[{bit}]"] = ("D", f"read_ahead_free[{bit}]", None)
+    BINDINGS[f"read_ahead_free[{bit}]"] = ("Q", f"read_ahead_free[{bit}]")
 for bit in range(3):
     BINDINGS[f"a1_pages[{bit}]"] = ("Q", f"a1_pages[{bit}]")
 for bit in range(2):
@@ -183,11 +185,12 @@ for bit in range(2):
     BINDINGS[f"oldest_reply_port[{bit}]"] = ("Q", f"oldest_reply_port[{bit}]")
 
 # New registers: the name that the patched RTL gives each, and an existing
-# register of the same module whose clock leaf, reset net and scan enable it
-# joins.
+# register whose clock leaf, reset net and scan enable it joins. The reserve's
+# enable register loads cfg_read_reserve directly, so both start from the
+# same template and take leaves near each other, for the hold of that input.
 REGISTERS = {
     "cfg_read_reserve": ("cfg_read_reserve$_DFFE_PN1P_", "cfg_key[0]"),
-    "ra_reserve":       ("read_ahead_reserve$_DFF_PN0_", "read_ahead_free[0]"),
+    "reserve_armed":    ("u_pages.gen_list[1].gen_reserve.reserve_armed$_DFF_PN0_", "cfg_key[0]"),
 }
 SCAN_TWINS = {"dfrtp": "sdfrtp", "dfstp": "sdfstp", "dfxtp": "sdfxtp"}
 

@@ -3,8 +3,8 @@
 // =============================================================================
 
 // The logic that eco/rtl.patch adds, cut at points of the base netlist: the
-// outputs of registers, the next state of registers whose function the patch
-// widens, and the clear term of the read-ahead claim in the A2 grant.
+// outputs of registers, the next state of the register whose function the
+// patch widens, and the clear term of the read-ahead claim in the A2 grant.
 
 module rmap_read_reserve
   import rmap_pkg::*;
@@ -20,8 +20,8 @@ module rmap_read_reserve
   input  logic        rdata_enable_next,
   output logic        rdata_enable_eco,
 
-  // read-ahead free count
-  input  logic [5:0]  read_ahead_free_next,
+  // read-ahead free count (register outputs)
+  input  logic [5:0]  read_ahead_free,
 
   // stage A2
   input  logic [2:0]  a1_pages,
@@ -35,6 +35,7 @@ module rmap_read_reserve
   localparam logic [5:0] WORD_CONFIG = 6'h01;
 
   logic cfg_read_reserve;
+  logic reserve_armed;
   logic ra_reserve;
   logic config_select;
   logic reserve_blocks;
@@ -54,36 +55,17 @@ module rmap_read_reserve
   // ORed into that register's next state.
   assign rdata_enable_eco = rdata_enable_next || (config_select && cfg_read_reserve);
 
-  // reserve flag of the page allocator
-  logic reserve_clear;
-  logic reserve_next;
-
-  if (RESERVE_PAGES != 4) begin : g_reserve_pages
-    $error("rmap_read_reserve: the flag's last gate is cut for RESERVE_PAGES = 4");
-  end
-
-  // Bit 0 of the free count's next state settles last in the base (the
-  // count's increment), so it enters the flag's last gate, a kit cell kept by
-  // name. The flag is set when the count is at most 4: bits 5 to 3 clear, and
-  // bit 2 only with bits 1 and 0 clear.
-  assign reserve_clear = !cfg_read_reserve ||
-                         (read_ahead_free_next[5:3] != 3'd0) ||
-                         (read_ahead_free_next[2] && read_ahead_free_next[1]);
-
-  sky130_fd_sc_hd__a21oi_1 u_reserve_last (
-    .A1 (read_ahead_free_next[2]),
-    .A2 (read_ahead_free_next[0]),
-    .B1 (reserve_clear),
-    .Y  (reserve_next)
-  );
-
+  // reserve flag of the page allocator: the enable of the cycle before and
+  // the registered count, as the patched page manager forms it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ra_reserve <= 1'b0;
+      reserve_armed <= 1'b0;
     end else begin
-      ra_reserve <= reserve_next;
+      reserve_armed <= cfg_read_reserve;
     end
   end
+
+  assign ra_reserve = reserve_armed && (read_ahead_free <= 6'(RESERVE_PAGES));
 
   // admission term
   assign reserve_blocks  = ra_reserve && (a1_pages != 3'd0) &&

@@ -14,23 +14,23 @@
      end
  
 +    // Read-ahead reserve: set while the rule is enabled and four or fewer
-+    // read-ahead pages are free, so it changes with the count. The
-+    // allocation arrives late from admission, so both cases are formed first.
++    // read-ahead pages are free, so it changes with the count. It is formed
++    // from the registered count and the enable of the cycle before, which
++    // gives in every cycle the value of a flop loaded from the next count
++    // and the enable, without a path from the late allocation.
 +    if (group == READ_AHEAD) begin : gen_reserve
 +
-+      logic reserve_kept;
-+      logic reserve_taken;
-+
-+      assign reserve_kept  = (count_after_push <= 6'(RESERVE_PAGES));
-+      assign reserve_taken = ((count_after_push - {3'd0, alloc_count}) <= 6'(RESERVE_PAGES));
++      logic reserve_armed;
 +
 +      always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
-+          ra_reserve <= 1'b0;
++          reserve_armed <= 1'b0;
 +        end else begin
-+          ra_reserve <= reserve_enable && (take[group] ? reserve_taken : reserve_kept);
++          reserve_armed <= reserve_enable;
 +        end
 +      end
++
++      assign ra_reserve = reserve_armed && (free_count[group] <= 6'(RESERVE_PAGES));
 +
 +    end
 +

@@ -41,3 +41,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 37_eco_flag_wide_last_gate,c6a025d,eco,-0.133,,0.054,,0,937564,last gate a2111oi on bits 0 4 and 5 (sized to a2111oi_4; needed -skip_pin_swap after ODB-0372); bit 0 hung on a tap buffer and the gate's rising output 0.737 ns; setup at ss -0.133 ns; not kept
 38_eco_every_wire_held_trial,c6a025d,trial,,,,,0,,every unchanged base wire held in the ECO's routes (about 89000 nets) with 116 or 117 nets under new cells routed again: detailed routes converge to 0 violations but 21 then 16 removed nets left without wire; not kept
 39_signoff_base_from_empty_folder,c6a025d,signoff,0.152,0.00,0.055,0,0,936971,make signoff-base in a clone whose build folder began empty: status 0 in 12023 s; every stage's database has run 34's SHA-256; SIGNOFF PASS rmap_target 30 passed (lock not applicable); scan-sim xcheck clock floorplan current checks pass
+40_eco_wires_held_first_try,,eco,,,,,,,"ECO flag formed from the registered free count and a new flop reserve_armed (the enable of the cycle before); every li1 and met1 wire shape near a new cell blocked in placement and every unchanged wire held in the routes; stopped at check_placement (DPL-0033, 34300 cells over blocked sites) since the blockages were still in place"
+41_eco_registered_count_wires_held,,eco,0.153,0.00,0.055,,0,,"run 40 with the blockages removed before each placement check: detailed routes converge with 89119 nets held; 5 diodes; sign-off antenna passes and setup +0.15285 ns at ss on the base's own path (hold +0.055 ns at ff); 74 cells by eco_compare; 5 nets with their base pins routed again (new loads moved to nearer copies)"

@@ -320,16 +320,21 @@ def main():
     print(f"eco_compare: {len(clock) - len(joined) - differing} of {len(clock) - len(joined)} clock nets "
           f"keep the base's wires, {len(joined)} leaves take new flops")
 
-    # The ECO holds the clock wires alone: the router may move another net
-    # where a new cell or route needs its place, so these are counted only.
+    # Every other base net whose pins and cells the ECO does not change keeps
+    # its wires too: the ECO holds every such wire through its routes.
     changed_cells = set(moved) | set(resized)
     kept = [net for net, (pins, pieces) in base_wires.items()
             if net not in clock and net in eco_wires and eco_wires[net][0] == pins
             and not any(inst in changed_cells for inst, pin in pins)]
     rewired = sorted(net for net in kept if eco_wires[net][1] != base_wires[net][1])
-    print(f"eco_compare: {len(rewired)} of {len(kept)} other nets with the base's pins and cells have other wires")
+    print(f"eco_compare: {len(kept) - len(rewired)} of {len(kept)} other nets with the base's pins and cells "
+          f"keep the base's wires")
     for net in rewired[:10]:
-        print(f"eco_compare: wire of {net} differs from the base")
+        added = len(eco_wires[net][1] - base_wires[net][1])
+        lost = len(base_wires[net][1] - eco_wires[net][1])
+        fail(f"wire of net {net} differs from the base: {pieces(added)} added and {lost} lost")
+    if len(rewired) > 10:
+        fail(f"{len(rewired) - 10} more nets with the base's pins have other wires")
 
     if failures:
         print(f"eco_compare: FAIL {len(failures)} findings")

@@ -47,6 +47,19 @@ def moved_segment(text, net):
     return text[:match.start()] + moved + text[match.end():]
 
 
+# The first net named by the synthesis (_N_) that has a routed segment and
+# joins no cell of the ECO (eco_*), nor a new flop, and so keeps its wires.
+def unchanged_net(text):
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    for match in re.finditer(r"\n    - (_\d+_) (.*?) ;\n", text[start:end], re.S):
+        body = match.group(2)
+        if "eco_" in body or "reserve" in body or "NEW " not in body:
+            continue
+        return match.group(1)
+    fail("no net of the base with a routed segment and no ECO cell")
+
+
 def instance_body(text, instance):
     match = re.search(r"\s\\?" + re.escape(instance) + r"\s+\(", text)
     if not match:
@@ -89,10 +102,17 @@ def main():
     with open(os.path.join(args.out, "moved_wire.def"), "w") as handle:
         handle.write(moved_segment(text, "clk_root_net"))
 
+    # a segment of a base signal net that the ECO does not change moved
+    net = unchanged_net(text)
+    with open(os.path.join(args.out, "moved_signal.def"), "w") as handle:
+        handle.write(moved_segment(text, net))
+    print(f"eco_faults: moved_signal.def moves a segment of {net}")
+
     # a new flop on a net of its own
     netlist = open(args.netlist).read()
+    new_flop = "u_pages.gen_list[1].gen_reserve.reserve_armed$_DFF_PN0_"
     with open(os.path.join(args.out, "stray_clock.v"), "w") as handle:
-        handle.write(rewired(netlist, "read_ahead_reserve$_DFF_PN0_", "CLK", "eco_stray_clock"))
+        handle.write(rewired(netlist, new_flop, "CLK", "eco_stray_clock"))
 
     # a base register moved to the clock leaf of another
     clock = connection(netlist, "read_ahead_free[0]$_DFF_PN0_", "CLK")
@@ -100,10 +120,11 @@ def main():
         handle.write(rewired(netlist, "cfg_key[0]$_DFFE_PN0P_", "CLK", clock))
 
     # a new flop looped on itself, out of its chain
-    output = connection(netlist, "read_ahead_reserve$_DFF_PN0_", "Q")
+    output = connection(netlist, new_flop, "Q")
     with open(os.path.join(args.out, "unstitched.v"), "w") as handle:
-        handle.write(rewired(netlist, "read_ahead_reserve$_DFF_PN0_", "SCD", output))
-    print(f"eco_faults: moved.def, moved_wire.def, stray_clock.v, other_leaf.v and unstitched.v written to {args.out}")
+        handle.write(rewired(netlist, new_flop, "SCD", output))
+    print(f"eco_faults: moved.def, moved_wire.def, moved_signal.def, stray_clock.v, other_leaf.v and unstitched.v "
+          f"written to {args.out}")
 
 
 if __name__ == "__main__":

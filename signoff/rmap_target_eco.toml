@@ -29,7 +29,7 @@ gds   = "$build/6_final.gds"
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["cfg_read_reserve$_DFFE_PN1P_", "read_ahead_reserve$_DFF_PN0_"]
+except = ["cfg_read_reserve$_DFFE_PN1P_", "u_pages.gen_list*.gen_reserve.reserve_armed$_DFF_PN0_"]
 reason = "the two registers of the read-ahead reserve are new sinks on existing clk leaves (Tanigawa-RMAP Specification, section 10.1); every other cell of the base keeps its place and the tree its cells"
 
 # Cells added, moved or removed, with the new flops.
