@@ -100,19 +100,23 @@ module rmap_reply
 
   logic [WINDOW_DEPTH-1:0] completed;
   logic [WINDOW_DEPTH-1:0] failed;
+  logic [WINDOW_DEPTH-1:0] responded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       completed <= '0;
       failed    <= '0;
+      responded <= '0;
     end else begin
       for (int e = 0; e < WINDOW_DEPTH; e++) begin
         if (admit_valid && admit_entry == IW'(e)) begin
           completed[e] <= 1'b0;
           failed[e]    <= 1'b0;
+          responded[e] <= 1'b0;
         end else if (done_valid && done_entry == IW'(e)) begin
           completed[e] <= 1'b1;
           failed[e]    <= done_error;
+          responded[e] <= done_write;
         end
       end
     end
@@ -190,6 +194,7 @@ module rmap_reply
   logic [3:0] head_completed;
   logic [3:0] head_failed;
   logic [3:0] head_ready;
+  logic [3:0] head_responded;
 
   for (genvar p = 0; p < 4; p++) begin : g_head
     assign head_valid[p]     = waiting[p] != '0;
@@ -197,6 +202,7 @@ module rmap_reply
     assign head_completed[p] = completed[head[p]] || head_done_now[p];
     assign head_failed[p]    = failed[head[p]] || (head_done_now[p] && done_error);
     assign head_ready[p]     = entry_ready[head[p]] || head_completed[p];
+    assign head_responded[p] = completed[head[p]] && responded[head[p]];
   end
 
   // ===========================================================================
@@ -238,13 +244,37 @@ module rmap_reply
   logic [1:0]     fetch3_port;
   logic [3:0]     fetch3_zeros;
 
-  assign fetch_need  = head_valid & ~header_loaded & ~header_fetching & ~started & (funnel_idle | funnel_ending);
-  assign fetch_grant = pick_from(fetch_need, fetch_pointer);
+  // Port state one cycle after each edge, for the acknowledgment class. A port is
+  // empty when its funnel is idle and no word waits at its transmitter.
+  logic [3:0] port_empty;
+  logic [3:0] tx_stalled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_empty <= 4'b1111;
+      tx_stalled <= 4'b0000;
+    end else begin
+      port_empty <= funnel_idle & ~tx_valid;
+      tx_stalled <= tx_valid & ~tx_ready;
+    end
+  end
+
+  // A funnel whose transmitter was held fetches only once it is idle, because its
+  // header would be dropped at placement and the fetch slot taken from other ports.
+  // After a fetch has kept the read-ahead reader from a line request, the line goes
+  // first, so that fetches cannot hold that shared path.
+  logic [3:0]     line_request;
+  logic           line_turn;
+
+  assign fetch_need  = head_valid & ~header_loaded & ~header_fetching & ~started
+                     & (funnel_idle | (funnel_ending & ~tx_stalled));
+  assign fetch_grant = (line_turn && line_request != 4'b0000) ? 4'b0000 : pick_from(fetch_need, fetch_pointer);
   assign field_entry = fetch1_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_pointer <= 2'd0;
+      line_turn     <= 1'b0;
       fetch1_valid  <= 1'b0;
       fetch2_valid  <= 1'b0;
       fetch3_valid  <= 1'b0;
@@ -252,6 +282,7 @@ module rmap_reply
       if (fetch_grant != 4'b0000) begin
         fetch_pointer <= index_of(fetch_grant) + 2'd1;
       end
+      line_turn    <= fetch_grant != 4'b0000 && line_request != 4'b0000;
       fetch1_valid <= fetch_grant != 4'b0000;
       fetch2_valid <= fetch1_valid;
       fetch3_valid <= fetch2_valid;
@@ -461,13 +492,16 @@ module rmap_reply
   // Reply start
   // ===========================================================================
 
-  // Acknowledgments whose response came while they stood at an idle port's head go
-  // first, the earlier response first, then other acknowledgments, then read replies.
-  // A start takes two cycles.
+  // Acknowledgments whose response came while their port was empty and they stood
+  // at its head go first, the earlier response first, then other write replies, then
+  // read replies. The port's state is taken in the cycle after the response
+  // handshake, since the completion arrives a cycle later. A start takes two cycles.
   logic [3:0] candidate;
   logic [3:0] urgent;
   logic [3:0] urgent_now;
   logic [3:0] urgent_any;
+  logic [3:0] urgent_older [4];
+  logic [3:0] urgent_first;
   logic [3:0] class_urgent;
   logic [3:0] class_urgent_old;
   logic [3:0] class_ack;
@@ -477,31 +511,50 @@ module rmap_reply
   logic       started_last;
   logic [1:0] read_wait [4];
   logic [3:0] read_waited;
+  logic [3:0] ack_fetching;
 
   assign candidate    = funnel_idle & next_valid & startable;
-  assign urgent_now   = {4{done_valid && done_write}} & head_done_now & head_valid & funnel_idle;
+  assign urgent_now   = {4{done_valid && done_write}} & head_done_now & head_valid & funnel_idle & port_empty;
   assign urgent_any   = urgent | urgent_now;
   assign class_urgent_old = candidate & ~next_read & urgent;
   assign class_urgent = candidate & ~next_read & urgent_any;
   assign class_ack    = candidate & ~next_read;
   assign class_read   = candidate & next_read;
-  assign start_pool   = (class_urgent_old != 4'b0000) ? class_urgent_old
-                      : (class_urgent != 4'b0000) ? class_urgent
+  assign start_pool   = (class_urgent != 4'b0000) ? class_urgent
                       : (class_ack != 4'b0000) ? class_ack : class_read;
-  assign start        = started_last ? 4'b0000 : pick_from(start_pool, start_pointer);
+
+  // Oldest of the waiting first-class acknowledgments. A new one is younger than
+  // every other, and at most one arrives in a cycle.
+  for (genvar p = 0; p < 4; p++) begin : g_first
+    assign urgent_first[p] = class_urgent_old[p] && (class_urgent_old & urgent_older[p]) == 4'b0000;
+  end
+
+  assign start = started_last ? 4'b0000
+               : (class_urgent_old != 4'b0000) ? urgent_first
+               : pick_from(start_pool, start_pointer);
 
   for (genvar p = 0; p < 4; p++) begin : g_wait
-    assign read_waited[p] = read_wait[p] == 2'd3;
+    assign read_waited[p]  = read_wait[p] == 2'd3;
+    assign ack_fetching[p] = funnel_idle[p] && head_valid[p] && !started[p] && !next_valid[p]
+                          && head_responded[p] && !urgent[p];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        urgent[p]    <= 1'b0;
-        read_wait[p] <= 2'd0;
+        urgent[p]       <= 1'b0;
+        urgent_older[p] <= 4'b0000;
+        read_wait[p]    <= 2'd0;
       end else begin
         if (start[p]) begin
           urgent[p] <= 1'b0;
         end else if (urgent_now[p]) begin
           urgent[p] <= 1'b1;
+        end
+
+        // Ports whose first-class acknowledgment is older than this one's
+        if (urgent_now[p]) begin
+          urgent_older[p] <= urgent & ~start;
+        end else begin
+          urgent_older[p] <= urgent_older[p] & ~start;
         end
         if (class_read[p] && !start[p]) begin
           read_wait[p] <= read_waited[p] ? 2'd3 : read_wait[p] + 2'd1;
@@ -512,8 +565,9 @@ module rmap_reply
     end
   end
 
-  // Write responses pause while a ready acknowledgment, or a read reply passed over for
-  // three cycles, waits, so that responses arriving at a head cannot starve it
+  // Write responses pause while a second-class acknowledgment waits, ready or with
+  // its header on the way, or a read reply passed over for three cycles, so that
+  // responses arriving at a head cannot starve it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started_last  <= 1'b0;
@@ -525,6 +579,7 @@ module rmap_reply
         start_pointer <= index_of(start) + 2'd1;
       end
       bready_hold <= (class_ack & ~urgent_any & ~start) != 4'b0000
+                  || ack_fetching != 4'b0000
                   || (class_read & read_waited & ~start) != 4'b0000;
     end
   end
@@ -533,7 +588,6 @@ module rmap_reply
   // Transmit funnels
   // ===========================================================================
 
-  logic [3:0]    line_request;
   logic [3:0]    line_free_only;
   logic [6:0]    line_index     [4];
   logic [4:0]    line_page      [4];
