@@ -193,8 +193,8 @@ dropped up to its ``eop`` and executes normally. The data of a refused write is
 dropped.
 
 A write that passes every check is accepted at the end of its header, and its
-data then arrives. Its outcome depends on the data, as below. Only the first
-outcome writes memory.
+data then arrives. Its outcome depends on the data as given below. The first
+row that applies gives the outcome, and only status 0 writes memory.
 
 ========================================================  =========  ============
 Data                                                      Status     Counter
@@ -213,10 +213,10 @@ counted as AXI_ERROR.
 ------------------------
 
 A command of zero data bytes is checked like any other, with its address alone
-taken as its range for authorization. It makes no memory access, takes no
-pages, orders against nothing, and gets its normal reply. A zero-length write
-packet still holds the data CRC byte, which must be 0x00, so such a packet is
-exactly one word after the header.
+taken as its range, so step 9 never refuses it. It makes no memory access,
+takes no pages, orders against nothing, and gets its normal reply. A
+zero-length write packet still holds the data CRC byte, which must be 0x00, so
+such a packet is exactly one word after the header.
 
 4 Memory access
 ===============
@@ -226,9 +226,10 @@ exactly one word after the header.
 
 A command of L bytes at address A covers the bytes A to E, with the inclusive
 end E = A + L - 1 computed in 41 bits. When bit 40 of E is set, the command
-passes the top of the 40-bit space and is refused with status 10. Two commands
-overlap when their ranges share at least one byte. Zero-length and refused
-commands overlap nothing.
+passes the top of the 40-bit space and is refused with status 10. A
+zero-length command takes E = A (section 3.5), so it never passes the top of
+the space, even at address 0. Two commands overlap when their ranges share at
+least one byte. Zero-length and refused commands overlap nothing.
 
 4.2 AXI4 bursts
 ---------------
@@ -297,8 +298,11 @@ to the AXI manager, and a read's read-ahead pages until its reply has sent
 them (section 4.5). One port holds at most 16 read-ahead pages.
 
 A command that cannot take its entry or pages waits at admission, and commands
-of other ports are admitted past it. No command waits at admission longer than
-it takes other commands to release what it needs.
+of other ports are admitted past it, apart from the reads that a claim holds.
+A read that finds too few free read-ahead pages within its port's cap claims
+them, and until it is admitted, reads of other ports that need pages wait too.
+No command waits at admission longer than it takes other commands to release
+what it needs and a claiming read to be admitted.
 
 4.5 Page release
 ----------------
@@ -333,8 +337,10 @@ The block reads a reply's lines from read-ahead ahead of the port, and the
 SRAM read of a line never frees its page. A port whose ``sf<n>_tx_ready`` stays
 low therefore keeps every page of the reply at its head in use, even a
 one-line read whose only line has already been read. The pages of a read
-whose reply carries no data are freed once the reply has started, whether or
-not the port takes its words.
+whose reply carries no data are freed at the start of its reply, whether or
+not the port takes its words. A reply starts once it is ready (section 5.2)
+and every earlier reply of its port has started, with at most two of their
+words, in all, still to be transferred.
 
 The AXI manager reads a write beat from staging while at most four earlier
 beats stand read but not transferred on the W channel. A staging page is
@@ -377,9 +383,9 @@ The byte offsets count from the initiator logical address. The instruction is
 the command's with bits 7:6 cleared, and the target logical address is the
 command's. A read reply with status 0 carries the command's data length and its
 L data bytes in address order. A read reply with any other status has a data
-length of 0 and no data bytes, and its data CRC is 0x00. A write reply is sent
-for a write whose reply bit is set, and a read reply for every read that is not
-discarded.
+length of 0 and no data bytes, and its data CRC is 0x00. A reply goes to every
+command that is not discarded and has its reply bit set. It is a write reply
+when the command's write bit is set, and a read reply otherwise.
 
 5.2 Reply order and start
 -------------------------
@@ -387,26 +393,26 @@ discarded.
 Each port's replies leave in the admission order of its commands. A read reply
 starts only when all the command's read data is held inside the block, so its
 status includes every read response. A write reply starts only when the last
-write response of the command has arrived, or at once when the write was
-refused or its data failed.
+write response of the command has arrived, or without waiting for memory when
+the write was refused or its data failed.
 
 5.3 Acknowledgment latency
 --------------------------
 
-The acknowledgment of a write is bounded when its reply is at the head of its
-port's queue, meaning that every earlier reply of that port has sent its last
-word, at the latest in the cycle of the write's last response handshake. Let
-that handshake be at the rising edge of cycle t. Counting the cycles after t
-in which ``sf<n>_tx_ready`` is high, the first word of the reply is
-transferred within 6 of them. The bound holds for every such acknowledgment,
+The acknowledgment of a write is bounded when every earlier reply of its port
+has sent its last word at the latest in the cycle of the write's last response
+handshake. Let that handshake be at the rising edge of cycle t. Counting the
+cycles after t in which ``sf<n>_tx_ready`` is high, the first word of the
+reply is transferred within 6 of them. The bound holds for every such acknowledgment,
 whatever the traffic on other ports.
 
 5.4 Throughput
 --------------
 
 With the memory controller answering at full rate, each port receives 950 or
-more words in 1,000 cycles while every port streams 1 KB writes, and sends 950
-or more words in 1,000 cycles while every port streams aligned 1 KB reads.
+more words while every port streams 1 KB writes, and sends 950 or more words
+while every port streams aligned 1 KB reads. Both figures hold in every 1,000
+consecutive cycles after the streams' first 3,000.
 
 6 Resets
 ========
@@ -429,7 +435,8 @@ Reset          Effect
                ``rst_n`` until the synchronizer has released the core.
 ``presetn``    clears the APB bridge and ``irq``. ``apb_ready`` and
                ``apb_slverr`` are low. The core, its configuration and any
-               traffic go on.
+               traffic go on. An access that starts just after ``presetn``
+               rises waits for the bridge (section 6.2).
 =============  =================================================================
 
 A core reset never leaves a half-sent or half-received packet behind on the
@@ -461,7 +468,9 @@ setup phase at the 6th edge or later after it rises    normal
 An access that ends with an error during a core reset has no effect that
 outlasts the reset. An APB reset in the middle of an access ends it, and the
 core then performs that access exactly once or not at all, never with another
-address or data.
+address or data. An access that starts just after ``presetn`` rises is held
+with ``apb_ready`` low until the bridge is out of reset and sees the core
+idle, and then completes normally.
 
 7 Registers
 ===========
@@ -497,14 +506,14 @@ Address            Name             Access  Reset         Contents
 0x004              CONFIG           RW      0x000000FE    LOGICAL_ADDRESS [7:0], KEY [15:8],
                                                           READ_RESERVE_ENABLE [16]
 0x008              STATUS           RO      see below     window and page state
-0x00C              COMMIT           WO      --            bit 0 = 1 commits the ranges
+0x00C              COMMIT           WO      --            bit 0 = 1 commits the ranges, reads as 0
 0x010              IRQ_STATUS       RW1C    0             event bits, see below
 0x014              IRQ_ENABLE       RW      0             one enable per IRQ_STATUS bit
-0x020              HEADER_ERRORS    RC      0             count of HEADER_ERROR events
-0x024              ADDRESS_ERRORS   RC      0             count of ADDRESS_ERROR events
-0x028              REFUSED          RC      0             count of REFUSED events
-0x02C              DATA_ERRORS      RC      0             count of DATA_ERROR events
-0x030              AXI_ERRORS       RC      0             count of AXI_ERROR events
+0x020              HEADER_ERRORS    WC      0             count of HEADER_ERROR events
+0x024              ADDRESS_ERRORS   WC      0             count of ADDRESS_ERROR events
+0x028              REFUSED          WC      0             count of REFUSED events
+0x02C              DATA_ERRORS      WC      0             count of DATA_ERROR events
+0x030              AXI_ERRORS       WC      0             count of AXI_ERROR events
 0x100 + 0x20 r     RANGE_BASE_LO    RW      0             range r base, bits 31:0 (r = 0 to 7)
 0x104 + 0x20 r     RANGE_BASE_HI    RW      0             range r base, bits 39:32 in [7:0]
 0x108 + 0x20 r     RANGE_LIMIT_LO   RW      0             range r limit, bits 31:0
@@ -514,9 +523,12 @@ Address            Name             Access  Reset         Contents
 
 READ_RESERVE_ENABLE is reserved in the base revision: it reads as 0 and writes
 to it are ignored. In the ECO revision it resets to 1 and enables the rule of
-section 8. The counters are 16 bits wide in [15:0], stop at 0xFFFF, and
-are cleared by any write (RC). A counter and its IRQ_STATUS bit count each event
-once, in the cycle that it is decided.
+section 8. The counters are 16 bits wide in [15:0] and stop at 0xFFFF. A
+write of any value clears a counter (WC), and a read does not clear it. A
+counter and its IRQ_STATUS bit count each event once, in the cycle that it is
+decided. A port whose command waits at admission takes at most two words of
+its next packet, so a packet behind a command held at admission is checked,
+and its event counted, only after that command's grant.
 
 The STATUS register holds the fields below.
 
@@ -526,7 +538,8 @@ Bits     Field                 Reset    Meaning
 0        COMMIT_RETIRED        1        every command admitted before the last commit
                                         has retired
 1        OLDEST_REPLY_VALID    0        some admitted command still owes a reply
-3:2      OLDEST_REPLY_PORT     0        port of the oldest command that owes a reply
+3:2      OLDEST_REPLY_PORT     0        port of the oldest command that owes a reply,
+                                        0 while OLDEST_REPLY_VALID is 0
 8:4      WINDOW_USED           0        entries in use
 14:9     READ_AHEAD_FREE       32       free read-ahead pages
 20:15    STAGING_FREE          32       free staging pages
@@ -535,8 +548,9 @@ Bits     Field                 Reset    Meaning
 IRQ_STATUS bits are HEADER_ERROR [0], ADDRESS_ERROR [1], REFUSED [2],
 DATA_ERROR [3], AXI_ERROR [4] and COMMIT_DONE [5]. COMMIT_DONE is set when
 COMMIT_RETIRED rises. Writing 1 to a bit clears it. ``irq`` is high while any
-IRQ_STATUS bit and its enable are both set, delayed by the synchronizer into
-``pclk``.
+IRQ_STATUS bit and its enable are both set. It follows a change of IRQ_STATUS
+or IRQ_ENABLE one ``clk`` cycle and then two or three ``pclk`` rising edges
+later.
 
 7.3 Authorization ranges
 ------------------------
@@ -591,8 +605,8 @@ STATUS.OLDEST_REPLY_PORT while STATUS.OLDEST_REPLY_VALID is 1. Other such
 reads wait at admission, and commands of other ports are admitted past them.
 Writes, refused commands and zero-length reads are never held by the rule. A
 read of the holder is still subject to section 4.4: it needs its pages within
-its port's cap, and it waits like any other read while an earlier read of
-another port, short of pages, waits for them.
+its port's cap, and it waits like any other read while a read of another
+port, short of pages, waits for them.
 
 The rule changes the last sentence of section 4.4: a read can wait at
 admission for as long as other ports keep four or fewer read-ahead pages

@@ -247,8 +247,8 @@ them.
    ports that hold none. An entry in any state other than free counts as
    held, refused and zero-length entries included.
 8. The read-ahead cap counts the pages of the port's read entries until
-   each reply's last word has left. Staging pages return when the burst's
-   write data has been read, or at once when the data CRC fails.
+   each page is freed as its reply is sent. Staging pages return when the
+   burst's write data has been read, or at once when the data CRC fails.
 9. A command with a reply takes an entry even when it makes no memory
    access (zero length or refused). A command with neither a reply nor a
    memory access takes no entry and is granted at once.

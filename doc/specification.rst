@@ -220,6 +220,16 @@ which also absorbs the variable header length, and computes the data CRC. The
 four funnels share read-ahead read port 1 round-robin at one line a cycle,
 which equals four ports at one word a cycle.
 
+A funnel fetches the next reply's header while it is idle, or while at most
+three words of its reply are left to pass to its transmit register and no
+pages are left to free, provided its transmitter was not stalled
+(``sf<n>_tx_valid`` high and ``sf<n>_tx_ready`` low) in the cycle before. A
+header fetch takes the read-ahead reader's slot of its cycle, because the
+header reaches the funnel over the bus that carries the lines. After a cycle in which a fetch has kept
+the reader from a line request, the next cycle goes to the line requests, so
+a port whose transmitter is held off cannot keep the shared read path from
+another port's reply.
+
 The APB bridge ``rmap_apb`` has a ``pclk`` side (APB3 slave, request flop,
 held address, data and direction, core-reset state, ``irq`` flop) and a
 ``clk`` side (request synchronizer, held read data, acknowledge flop). The
@@ -370,8 +380,11 @@ Replies leave each port in the admission order of its commands. An entry is
 ready to reply when it is done (for a read, all its data is in read-ahead, so
 the status reports a failed AXI read), cancelled, or without access. A write's
 acknowledgment is therefore ready only after its last write response or its
-cancel. A reply starts when its entry is ready and at the head of its port's
-queue.
+cancel. A reply can start when its entry is ready, it is at the head of its
+port's queue and the port's funnel is idle. The funnel becomes idle only after
+it has passed the last word of the reply before to the transmit register, so
+at most two words of earlier replies, in the transmit register and its skid
+buffer, are then still to be transferred.
 
 An entry's index is free for reuse as an AXI ID only once the entry retires,
 when its reply's last word has left or, without a reply, at completion or
@@ -384,18 +397,26 @@ not covered by the model checks.
 5.4 Sequencer and acknowledgment path
 -------------------------------------
 
-The sequencer starts at most one reply every two cycles, round-robin over the
-ports whose heads are ready, in three classes of priority:
+The sequencer starts at most one reply every two cycles. Among the ports
+whose head can start (section 5.3) and has its header in the funnel, it
+chooses in three classes of priority:
 
-1. acknowledgments whose last write response arrived while they were at the
-   head of their queue,
-2. other write replies, such as an acknowledgment released from behind a read
-   reply,
-3. read replies.
+1. first-class acknowledgments, the one with the earlier write response first,
+2. other write replies, round-robin,
+3. read replies, round-robin.
 
-An acknowledgment in the first class leaves within six cycles of its last
-write response (Tanigawa-RMAP Interface Specification, section 5.3). The
-planned path takes four, counted from the response handshake.
+An acknowledgment is first class when its last write response arrives while
+it is at the head of its port's queue and the port is empty. The completion
+reaches the sequencer one cycle after the response handshake, and the port
+counts as empty when, in the cycle after the handshake, its funnel is idle and
+no word of the port waits at ``sf<n>_tx`` (in the transmit register or its
+skid buffer). That state is taken from a register, so the decision adds no
+cycle to the path. Other write replies include an acknowledgment released
+from behind a read reply and one whose port was still sending.
+
+A first-class acknowledgment leaves within six cycles of its last write
+response (Tanigawa-RMAP Interface Specification, section 5.3). The planned
+path takes four, counted from the response handshake.
 
 =====  ===================================================
 Cycle  Stage
@@ -409,9 +430,14 @@ Cycle  Stage
 ``axi_bready`` is low in the cycle after every write response handshake, so
 first-class acknowledgments arrive no faster than the sequencer starts them. A
 read reply that has just started delays one by at most one cycle, which leaves
-one cycle of margin. The AXI manager also holds ``axi_bready`` low while an
-older ready acknowledgment of the second class waits, so no new first-class
-acknowledgment can pass it and none starves.
+one cycle of margin. The AXI manager also holds ``axi_bready`` low while any
+of the replies below waits, so that responses arriving at the heads of other
+ports cannot starve it:
+
+* a ready second-class acknowledgment,
+* a second-class acknowledgment whose response has arrived, standing at an
+  idle port's head and waiting for its header,
+* a read reply passed over for three cycles.
 
 5.5 Admission resources
 -----------------------
@@ -432,6 +458,13 @@ A command that cannot be admitted is not granted and returns to its parser,
 which offers it again. The round-robin pointer has already moved past its
 port, so the next pick serves another port. A2 never waits on it, so a port
 whose transmitter is held off cannot stall admission for the others.
+
+A read that finds too few free read-ahead pages within its port's cap claims
+them, and until it is admitted, reads of other ports that need pages wait too.
+Pages are freed one at a time, so without the claim a read could lose every
+release to reads of ports whose turn in A1 falls on it. The claim is held in
+``claim_valid`` and ``claim_port`` of ``rmap_window`` and clears when A2
+grants the claiming port's command. Only one claim stands at a time.
 
 A commit copies the eight shadow ranges into the active ranges at the end of
 its ``clk`` cycle, and A1 checks a command against the ranges active in its
@@ -785,10 +818,9 @@ Module                     Change
 ``rmap_regs``              READ_RESERVE_ENABLE, one flop set by ``rst_n``,
                            written and read with CONFIG
 ``rmap_pages``             the read-ahead reserve, formed from the
-                           registered read-ahead free count and one flop that
-                           holds the enable of the cycle before, which gives in
-                           every cycle the value of a flop loaded from the
-                           count after this cycle's release and allocation
+                           registered read-ahead free count and
+                           ``reserve_armed``, a flop that holds the enable of
+                           the cycle before
 ``rmap_window``            in A2, a read's pages are refused while the reserve
                            is set and its port is not the holder
 ``rmap_target``            two nets: the enable to the page manager and the
@@ -799,23 +831,23 @@ Module                     Change
 Both flops are ordinary flops with an asynchronous reset on ``clk``, mapped
 as the others (``cfg_read_reserve`` to ``dfstp_1`` with its load mux,
 ``reserve_armed``, the enable's copy, to ``dfrtp_1``), so the ECO joins them
-to existing clock leaves and scan chains like any flop. The reserve was at
-first itself a flop loaded from the count's next state; that state settles
-late in the cycle, behind the allocation, and the ECO's path into the flop
-missed setup by 0.093 ns at ss (run 36), so the patch now forms the reserve
-from the registered count, which is ready early in the cycle, with the same
-value in every cycle. The flow's synthesis script on the patched RTL gives
-76,409 cells and 14,021 flops, against 76,336 and 14,019 on the base RTL
-(``make eco-synth`` for run 40, and run 34's synthesis): the two new flops,
-and 73 more cells in all, because the flat mapping changes cell choices
-across the design (the counts per cell type differ by 2,123 in all). The
-added logic alone, cut at the base nets that it joins and mapped by the same
-script, is 42 gates and the two flops. A resynthesized netlist is therefore
-not the ECO netlist: the ECO copies the new logic into the frozen database at
-the nets where it joins, and the budget of 250 added or moved cells counts
-that patch. Only registers keep their names in the netlist; the read-ahead
-claim's flops (``u_window.claim_valid`` and ``claim_port``) feed a few gates
-of the read condition that the new term joins, and locate it.
+to existing clock leaves and scan chains like any flop. The reserve is the
+AND of ``reserve_armed`` and a compare of the registered read-ahead free count
+with four. Its path therefore starts at flops early in the cycle, and nothing
+from that cycle's release or allocation enters it.
+
+The flow's synthesis script on the patched RTL gives 76,409 cells and 14,021
+flops, against 76,336 and 14,019 on the base RTL (``make eco-synth`` for run
+40, and run 34's synthesis). The difference is the two new flops and 73 more
+cells in all, because the flat mapping changes cell choices across the design
+(the counts per cell type differ by 2,123 in all). The added logic alone, cut
+at the base nets that it joins and mapped by the same script, is 42 gates and
+the two flops. A resynthesized netlist is therefore not the ECO netlist. The
+ECO copies the new logic into the frozen database at the nets where it joins,
+and the budget of 250 added or moved cells counts that patch. Only registers
+keep their names in the netlist, and the read-ahead claim's flops
+(``u_window.claim_valid`` and ``claim_port``) feed a few gates of the read
+condition that the new term joins, which locates it.
 
 The revision's bench runs the twelve base runs with the rule at its reset
 value, so that every base check holds with the rule on, and four runs of its
