@@ -742,21 +742,20 @@ proc route_round {round} {
 # the wires of every net that crosses an overflowed cell and routes them
 # again. No other net may have wire under a new cell.
 # A net that a new load joined before it moved to a nearer copy of the
-# signal ends with its base pins, and keeps its wire (run 41: five such nets
-# were routed again).
+# signal ends with its base pins, and keeps its wire.
 set access [lmap net [access_nets] { $net getName }]
-set kept 0
+set kept {}
 set changed {}
 foreach net [lsort -unique [concat $touched [access_nets]]] {
     set name [$net getName]
     if {$name ni $access && [dict exists $base_pins $name] && [net_pins $net] eq [dict get $base_pins $name]} {
-        incr kept
+        lappend kept $net
         continue
     }
     dict set changed $name 1
 }
 set touched [lmap name [dict keys $changed] { $block findNet $name }]
-utl::report "eco_layout: $kept nets that the edits touched end with their base pins and keep their wires"
+utl::report "eco_layout: [llength $kept] nets that the edits touched end with their base pins and keep their wires"
 set under [nets_under $new_insts $changed]
 if {[dict size $under]} {
     error "eco_layout: [dict size $under] base nets have li1 or met1 wire under a new cell: [lrange [dict keys $under] 0 9]"
@@ -764,7 +763,23 @@ if {[dict size $under]} {
 utl::report "eco_layout: no base net but the changed ones has wire under a new cell"
 set destroyed [destroy_wires $touched]
 utl::report "eco_layout: [llength $new_insts] cells added, wires of $destroyed nets removed"
+
+# The incremental global route removes the wire of every net whose pins were
+# touched, even one that ends with its base pins, so the kept wires are
+# detached while it runs and attached again after it.
+set aside {}
+foreach net $kept {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { error "eco_layout: [$net getName] lost its wire before the global route" }
+    $wire detach
+    lappend aside [list $net $wire]
+}
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $::env(REPORT_DIR) eco_congestion.rpt]
+foreach pair $aside {
+    lassign $pair net wire
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $wire attach $net
+}
 route_round 0
 
 # ------------------------------------------------------------------------------
