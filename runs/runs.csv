@@ -42,4 +42,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 38_eco_every_wire_held_trial,c6a025d,trial,,,,,0,,every unchanged base wire held in the ECO's routes (about 89000 nets) with 116 or 117 nets under new cells routed again: detailed routes converge to 0 violations but 21 then 16 removed nets left without wire; not kept
 39_signoff_base_from_empty_folder,c6a025d,signoff,0.152,0.00,0.055,0,0,936971,make signoff-base in a clone whose build folder began empty: status 0 in 12023 s; every stage's database has run 34's SHA-256; SIGNOFF PASS rmap_target 30 passed (lock not applicable); scan-sim xcheck clock floorplan current checks pass
 40_eco_wires_held_first_try,,eco,,,,,,,"ECO flag formed from the registered free count and a new flop reserve_armed (the enable of the cycle before); every li1 and met1 wire shape near a new cell blocked in placement and every unchanged wire held in the routes; stopped at check_placement (DPL-0033, 34300 cells over blocked sites) since the blockages were still in place"
-41_eco_registered_count_wires_held,,eco,0.153,0.00,0.055,,0,,"run 40 with the blockages removed before each placement check: detailed routes converge with 89119 nets held; 5 diodes; sign-off antenna passes and setup +0.15285 ns at ss on the base's own path (hold +0.055 ns at ff); 74 cells by eco_compare; 5 nets with their base pins routed again (new loads moved to nearer copies)"
+41_eco_registered_count_wires_held,428d9f5,eco,0.153,0.00,0.055,,0,,"ECO RTL patch of 428d9f5, its layout code that commit's without the kept-pins filter; run 40 with the blockages removed before each placement check: detailed routes converge with 89119 nets held; 5 diodes; sign-off antenna passes and setup +0.15285 ns at ss on the base's own path (hold +0.055 ns at ff); 74 cells by eco_compare; 5 nets with their base pins routed again (new loads moved to nearer copies)"
+42_eco_kept_pins_committed,428d9f5,signoff,,,,,,,"ECO layout of commit 428d9f5 on run 34: the 5 nets of run 41 keep their base pins but the incremental global route still routes them again (eco_compare fails on 5); whole ECO sign-off 31 passed and record failed (wire length 6.5704e6 against release 1.0 6.8247e6); logs lost with the machine, figures as noted"
+43_eco_kept_wires_detached,a832afd,eco,0.147,,0.055,,,,"kept wires detached around the incremental global route (committed after the run, comments only changed): eco_compare passes (3183 of 3183 clock nets and 85947 of 85947 other nets keep their wires; 69 cells added); setup at ss and hold at ff by the flow; whole ECO sign-off outcome lost with the machine; not kept"
+44_tree_stage_gap_analysis,,analysis,,,,,,,"STA on run 34 at ss with the tree stage estimate and sign-off SPEF spliced net by net: the 0.213 ns gap is trunk nets +0.132 (capacitance; the estimate misses the doubled spacing), balance-chain nets +0.068 (3.10 pF estimated against 1.05 pF extracted), later layout changes +0.018; both net groups at sign-off values give 3.562 ns at the tree stage (0.036 ns under sign-off); no flow stage run"

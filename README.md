@@ -22,33 +22,26 @@ pins on the east edge. The grey lines are the met5 supply straps.
 | Release | Commit that rebuilds it | Contents | Status |
 |---|---|---|---|
 | 1.0 | fa8af5d | base revision (run 28) and ECO revision (run 29) | both signed off; `make signoff` from a clean checkout (run 30) |
-| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps the clock wires, complete views | base of main (run 34) signed off in its build folder at d214069 (`SIGNOFF PASS rmap_target: 31 passed`) and rebuilt with the same databases by `make signoff-base` from an empty build folder at c6a025d (run 39); the ECO on it (run 36) misses setup at ss by 0.093 ns; not released |
+| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps every unchanged wire, repaired reply sequencer, complete views | not signed off: the repaired RTL (23541eb) is not yet laid out; before the repair the base (run 34) was signed off at d214069 and rebuilt from an empty build folder at c6a025d (run 39) |
 
 To rebuild release 1.0, check out fa8af5d and run `make signoff` there. Its
 figures are the ones in the tables below.
 
-**Main: base signed off in its build folder, ECO not.** Main holds the work toward release 1.1. Its
-flow lays a new power grid (Tanigawa-RMAP Floorplan, section 5) and a new
-clock tree (section 6.1), so `make signoff` on main builds a layout that is
-not release 1.0's. Run 34 built main's base (flow at commit 0632964) to GDS
-by `make signoff-base`: its whole sign-off run passed 30 checks and failed
-only `record`, which compared it with release 1.0's figures in
-runs/signoff.csv (wire length 3.7% shorter); the base's rows were then
-renewed from that layout with `--record` (commit d214069), and a second
-whole run at that commit ended in `SIGNOFF PASS rmap_target: 31 passed`.
-Every own check passed (clock check at ss: latest sink 3.598 ns, skew
-0.656 ns; drop 0.247% fed at both ends and 0.672% from the west alone;
-PASS 15 views). A later commit moves the trunk holding into
-`route_detailed` without a change of result (its repair round rebuilt
-run 34's database with the same SHA-256; run 34's record). Run 39, `make signoff-base` in a clone at
-c6a025d whose build folder began empty, rebuilt every stage with run 34's
-SHA-256 and ended in `SIGNOFF PASS rmap_target: 30 passed` (the lock is
-not applicable outside the project's workspace) with every own check
-passing. The ECO revision laid on it (run 36) keeps every clock wire,
-balances the chains and has no antenna net, but misses setup at ss by
-0.093 ns on its new register's input (signoff/pending). Release 1.1 also
-still needs `make signoff` from an empty build folder on both revisions
-and `signoff run --release` on both. The table of open items at the end gives each figure.
+**Main: not signed off.** Main holds the work toward release 1.1: a new
+power grid (Tanigawa-RMAP Floorplan, section 5), a new clock tree (section
+6.1), an ECO that keeps every unchanged wire, and a repair of the reply
+sequencer (Tanigawa-RMAP Specification, sections 3.4 and 5.4) at commit
+23541eb. The repair changes the base RTL, so neither revision of main's
+present RTL has a layout or a whole sign-off run yet; signoff/pending lists
+each open item with its figure. Before the repair, run 34 (flow at
+c6a025d) built the base to GDS and its whole sign-off run ended in
+`SIGNOFF PASS rmap_target: 31 passed` at d214069, and run 39 rebuilt it from
+an empty build folder with the same SHA-256 at every stage (`SIGNOFF PASS
+rmap_target: 30 passed`, the lock not applicable outside the project's
+workspace). The ECO on that base was last run with the present layout code
+in run 43 (every unchanged wire kept); its whole sign-off outcome was lost
+with the machine, and the last known whole ECO run (run 42) failed only
+`record`. The table of open items at the end gives each figure.
 
 **Release 1.0: both revisions signed off.** Run 28 (the RTL of run
 15, flow at commit be684c9) went through `make signoff` from the cached
@@ -233,11 +226,12 @@ open, is listed below with the run that gave each figure.
 | Current density | `make check-current` on sign-off's current files, in `make signoff-base`, and `make check-current-faults` | run 34's final layout: passes, worst via4 cut 0.606 of the limit (0.836 fed from the west only); release 1.0's layout (run 28) fails at 1.34 |
 | Static drop from the west ends and from both ends | `signoff/rmap_target_west.toml` beside the base configuration | run 34, sign-off's `ir`: 0.247% both ends, 0.672% west only (run 28: 0.44% and 1.36%) |
 | Clock tree | each node at its parent held inside its sinks' box (Floorplan, section 6.1); the repair, hold and antenna rounds hold the trunks; the clock passes on the routed layout are removed (section 6.4) | run 34, clock check on sign-off's parasitics: latest sink 3.598 ns at ss (aim 3.70 ns, limit 3.8 ns; release 1.0: 3.790 ns), skew 0.656 ns; the tree stage read 3.811 ns, 0.213 ns above sign-off, so the 30 ps agreement is open: the tree still balances on global routes |
-| ECO that keeps the frozen wires | the ECO holds the clock nets; the final stage keeps whole trunks; `eco_compare` fails on any clock wire that differs; `eco-checks` add the four-state and floorplan checks; new flops go to the shortest chains | run 35 on run 34's base: 3,183 of 3,183 clock nets keep their wires, scan balance passes (chains 1 and 3 at 1,991); shift simulation, four-state check and clock check pass (latest sink 3.600 ns at ss, skew 0.658 ns); `eco-check-faults` fail on each damaged input. Run 36 (the flag's last gate on the latest bit, antenna rounds on the whole block): sign-off's antenna check passes, setup -0.093 ns at ss by sign-off (signoff/pending); 151 other nets that the ECO did not change have other wires (117 in run 35); run 37 (three bits in one last gate) -0.133 ns, not kept; run 38 (every unchanged wire held) routes clean but leaves 16 removed nets without wire, not kept; the whole ECO sign-off run was not run on run 36 |
+| ECO that keeps the frozen wires | the reserve is formed from the registered free count and a flop holding the enable of the cycle before; every unchanged base wire is held in the ECO's routes, and the wires of nets that end with their base pins are detached around the incremental global route; `eco_compare` fails on any unchanged net with other wires | run 41 (ECO RTL patch of 428d9f5 on run 34's base): sign-off antenna passes, setup +0.153 ns at ss (`--only antenna,slack`), 5 unchanged nets with other wires; run 42 (layout code of 428d9f5): the same 5 nets, whole ECO sign-off 31 passed and `record` failed; run 43 (present layout code, a832afd): `eco_compare` passes (85,947 of 85,947 and 3,183 of 3,183), whole sign-off outcome lost with the machine; not run on a base of the repaired RTL (signoff/pending) |
+| Reply sequencer repair | first class taken from the port's registered state in the cycle after the response handshake, first-class acknowledgments in response order, `axi_bready` held during a second-class acknowledgment's header fetch, no fetch by an ending funnel whose transmitter is stalled, a line request first after a fetch has kept it out (23541eb) | the twelve bench runs pass on the repaired RTL (acknowledgment latency 5 at most, workload 982 and 985 words per 1,000 cycles); the directed cases of both faults are being added to the ack_latency and backpressure runs; neither revision is laid out |
 | Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | run 34: PASS 15 views; the ECO's views not built on main's layout |
 | Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2) | Floorplan tables regenerated from run 34; the Integration Notes give run 34's clock arrivals, transitions, views' arrivals, input loads, drops and supply pins (commit a756051); the release note 1.1 is not written |
 | Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); the second whole run at d214069 ends in `SIGNOFF PASS rmap_target: 31 passed` (DRC 2,328 s); CI passed from a clean clone with an empty HOME at 7185255 in 635 s, at fd1c88e in 832 s, at dc90b73 in 595 s and at b43a402 in 538 s; run 39 rebuilt it from an empty build folder at c6a025d in 12,023 s with the same SHA-256 at every stage (`SIGNOFF PASS rmap_target: 30 passed`) |
-| Release 1.1 | not built | needs the ECO's setup mended (-0.093 ns at ss), the tree-stage agreement (or its best figure after three attempts; attempts so far: one, direct paths), `make signoff` from an empty build folder, `signoff run --release` on both and the release note |
+| Release 1.1 | not built | needs both revisions of the repaired RTL laid out and signed off by `make signoff` from an empty build folder (signoff/pending), the tree-stage agreement (or its best figure after three attempts; attempts so far: one, direct paths; run 44 traces the 0.213 ns gap), `signoff run --release` on both and the release note |
 
 Left weak or not run in release 1.0:
 
