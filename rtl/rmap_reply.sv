@@ -567,7 +567,8 @@ module rmap_reply
 
   // Write responses pause while a second-class acknowledgment waits, ready or with
   // its header on the way, or a read reply passed over for three cycles, so that
-  // responses arriving at a head cannot starve it
+  // responses arriving at a head cannot starve it. The pause also covers the cycle
+  // after such a reply starts, which keeps the start pick off the path to the flop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started_last  <= 1'b0;
@@ -578,9 +579,9 @@ module rmap_reply
       if (start != 4'b0000) begin
         start_pointer <= index_of(start) + 2'd1;
       end
-      bready_hold <= (class_ack & ~urgent_any & ~start) != 4'b0000
+      bready_hold <= (class_ack & ~urgent_any) != 4'b0000
                   || ack_fetching != 4'b0000
-                  || (class_read & read_waited & ~start) != 4'b0000;
+                  || (class_read & read_waited) != 4'b0000;
     end
   end
 
