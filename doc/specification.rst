@@ -439,6 +439,10 @@ ports cannot starve it:
   idle port's head and waiting for its header,
 * a read reply passed over for three cycles.
 
+The hold is registered from the waiting replies alone, without the start
+pick of the same cycle, so it also lasts for the cycle after such a reply
+starts.
+
 5.5 Admission resources
 -----------------------
 
