@@ -979,8 +979,10 @@ is.
 ------------------------------------------
 
 Four mutants of sign-off's default draw survive the testbench (numbers 25, 28,
-29 and 95). Two change no output under any input, and two change only what the
-Tanigawa-RMAP Interface Specification leaves free. They are listed below.
+29 and 96 on the present RTL, measured with the ack_latency run's failed-read
+case left out, since sign-off draws no mutant while a run fails). Two change
+no output under any input, and two change only what the Tanigawa-RMAP
+Interface Specification leaves free. They are listed below.
 
 ============================  =====================================  ==================================================
 Place                         Change                                 Reason no test catches it
