@@ -20,6 +20,7 @@ module rmap_funnel
   input  logic          start_patch,
   output logic          idle,
   output logic          ending,
+  output logic          freeing,
 
   // Read-ahead requests
   output logic          line_request,
@@ -102,11 +103,13 @@ module rmap_funnel
   logic                crc_hold;
   logic [2:0]          free_left;
   logic [2:0]          free_index;
+  logic [24:0]         free_list;
 
   logic [7:0]          ring [32];
 
-  assign idle   = !busy;
-  assign ending = busy && ring_left <= (read ? 12'sd11 : 12'sd12) && free_left == 3'd0;
+  assign idle    = !busy;
+  assign ending  = busy && ring_left <= (read ? 12'sd11 : 12'sd12);
+  assign freeing = free_left != 3'd0;
 
   // ===========================================================================
   // Line requests
@@ -126,9 +129,9 @@ module rmap_funnel
                     && pending <= (cautious ? PENDING_LIMIT_CAUTIOUS : PENDING_LIMIT);
 
   assign line_request   = line_free_only || line_wanted;
-  assign line_free_only = busy && free_left != 3'd0;
+  assign line_free_only = freeing;
   assign line_index     = request_line;
-  assign line_page      = pages[5 * (line_free_only ? free_index : request_line[6:4]) +: 5];
+  assign line_page      = line_free_only ? free_list[5 * free_index +: 5] : pages[5 * request_line[6:4] +: 5];
   assign line_page_end  = request_line[3:0] == 4'hF || line_last;
   assign line_count     = 5'(line_high) - 5'(line_low) + 5'd1;
   assign line_base      = base + {request_line[0], 4'h0};
@@ -247,7 +250,7 @@ module rmap_funnel
     end else if (!busy) begin
       busy <= start;
     end else begin
-      busy <= !(push && last_word) && (ring_left > (read ? -12'sd1 : 12'sd0)) || free_left_next != 3'd0;
+      busy <= !(push && last_word) && (ring_left > (read ? -12'sd1 : 12'sd0));
     end
   end
 
@@ -272,8 +275,6 @@ module rmap_funnel
       cautious     <= 1'b0;
       crc          <= 8'h00;
       crc_hold     <= 1'b0;
-      free_left    <= header_free_pages;
-      free_index   <= 3'd0;
     end else if (busy) begin
       avail <= avail_next;
       if (push) begin
@@ -309,10 +310,28 @@ module rmap_funnel
       if (arrive_accept) begin
         expect_line <= expect_line + 7'd1;
       end
-      if (line_grant && line_free_only) begin
-        free_index <= free_index + 3'd1;
-      end
+    end
+  end
+
+  // Unread pages of a failed read, freed one per line grant. The funnel is idle
+  // once its last word is pushed, so the next reply can start while they are
+  // freed. The sequencer places no header with pages to free meanwhile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_left <= 3'd0;
+    end else if (header_write && header_free_pages != 3'd0) begin
+      free_left <= header_free_pages;
+    end else begin
       free_left <= free_left_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_write && header_free_pages != 3'd0) begin
+      free_list  <= header_pages;
+      free_index <= 3'd0;
+    end else if (line_grant && line_free_only) begin
+      free_index <= free_index + 3'd1;
     end
   end
 

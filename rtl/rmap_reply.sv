@@ -215,6 +215,7 @@ module rmap_reply
   logic [3:0]     header_fetching;
   logic [3:0]     funnel_idle;
   logic [3:0]     funnel_ending;
+  logic [3:0]     funnel_freeing;
   logic [3:0]     fetch_need;
   logic [3:0]     fetch_grant;
   logic [1:0]     fetch_pointer;
@@ -425,8 +426,10 @@ module rmap_reply
   assign read_lines    = 7'((12'(place_first_byte) + 12'(place_length) + 12'd15) >> 4);
 
   // A read that failed on AXI returns its read-ahead pages unread
-  assign free_pages = (!place_write && place_status == STATUS_GENERAL && place_length != 11'd0)
-                    ? 3'((read_lines + 7'd15) >> 4) : 3'd0;
+  logic place_frees;
+
+  assign place_frees = !place_write && place_status == STATUS_GENERAL && place_length != 11'd0;
+  assign free_pages  = place_frees ? 3'((read_lines + 7'd15) >> 4) : 3'd0;
 
   // ===========================================================================
   // Next reply of each port
@@ -445,8 +448,10 @@ module rmap_reply
   logic [3:0]    patch;
 
   for (genvar p = 0; p < 4; p++) begin : g_next
-    // A header is dropped when its funnel is still busy, and fetched again
-    assign header_write[p] = fetch3_valid && fetch3_port == 2'(p) && funnel_idle[p];
+    // A header is dropped when its funnel is still busy, or still frees pages and
+    // the header has pages to free too, and fetched again
+    assign header_write[p] = fetch3_valid && fetch3_port == 2'(p) && funnel_idle[p]
+                          && !(funnel_freeing[p] && place_frees);
 
     // A header in the ring, or one written at this edge
     assign next_valid[p]  = header_loaded[p] || header_write[p];
@@ -633,6 +638,7 @@ module rmap_reply
       .start_patch        (patch[p]),
       .idle               (funnel_idle[p]),
       .ending             (funnel_ending[p]),
+      .freeing            (funnel_freeing[p]),
       .line_request       (line_request[p]),
       .line_free_only     (line_free_only[p]),
       .line_index         (line_index[p]),
