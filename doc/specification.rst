@@ -221,14 +221,22 @@ four funnels share read-ahead read port 1 round-robin at one line a cycle,
 which equals four ports at one word a cycle.
 
 A funnel fetches the next reply's header while it is idle, or while at most
-three words of its reply are left to pass to its transmit register and no
-pages are left to free, provided its transmitter was not stalled
-(``sf<n>_tx_valid`` high and ``sf<n>_tx_ready`` low) in the cycle before. A
-header fetch takes the read-ahead reader's slot of its cycle, because the
-header reaches the funnel over the bus that carries the lines. After a cycle in which a fetch has kept
+three words of its reply are left to pass to its transmit register, provided
+its transmitter was not stalled (``sf<n>_tx_valid`` high and
+``sf<n>_tx_ready`` low) in the cycle before. A header fetch takes the
+read-ahead reader's slot of its cycle, because the header reaches the funnel
+over the bus that carries the lines. After a cycle in which a fetch has kept
 the reader from a line request, the next cycle goes to the line requests, so
 a port whose transmitter is held off cannot keep the shared read path from
 another port's reply.
+
+The unread pages of a read that failed on AXI are freed through the same
+read path, one for each line grant, from a list that the funnel holds apart
+from its reply. The funnel is idle once the failed reply's last word has
+passed to its transmit register, so the next reply can start while the pages
+are still being freed, and a page to free goes ahead of the next reply's
+lines. A header with pages of its own to free is placed only after the
+earlier pages are freed.
 
 The APB bridge ``rmap_apb`` has a ``pclk`` side (APB3 slave, request flop,
 held address, data and direction, core-reset state, ``irq`` flop) and a
