@@ -986,11 +986,13 @@ is.
 11.4 Mutants outside the testbench's reach
 ------------------------------------------
 
-Four mutants of sign-off's default draw survive the testbench (numbers 25, 28,
-29 and 96 on the present RTL, measured with the ack_latency run's failed-read
-case left out, since sign-off draws no mutant while a run fails). Two change
-no output under any input, and two change only what the Tanigawa-RMAP
-Interface Specification leaves free. They are listed below.
+Three mutants of sign-off's default draw survive the testbench on the present
+RTL (numbers 25, 28 and 29). The mutant of parser 3's entry register
+survived earlier draws and is set aside and redrawn by sign-off in the
+present one, under its rule for changes of a RAM's idle pins, unused reads,
+word order or scan mode. Two of the four change no output under any input,
+and two change only what the Tanigawa-RMAP Interface Specification leaves
+free. They are listed below.
 
 ============================  =====================================  ==================================================
 Place                         Change                                 Reason no test catches it
