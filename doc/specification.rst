@@ -848,12 +848,12 @@ AND of ``reserve_armed`` and a compare of the registered read-ahead free count
 with four. Its path therefore starts at flops early in the cycle, and nothing
 from that cycle's release or allocation enters it.
 
-The flow's synthesis script on the patched RTL gives 76,409 cells and 14,021
-flops, against 76,336 and 14,019 on the base RTL (``make eco-synth`` for run
-40, and run 34's synthesis). The difference is the two new flops and 73 more
-cells in all, because the flat mapping changes cell choices across the design
-(the counts per cell type differ by 2,123 in all). The added logic alone, cut
-at the base nets that it joins and mapped by the same script, is 42 gates and
+The flow's synthesis script on the patched RTL gives 77,369 cells and 14,158
+flops, against 77,383 and 14,156 on the base RTL (``make eco-synth`` at
+commit d3231b5 with three threads, and run 47's synthesis with eight). The flops differ by the two new
+ones, while the cells come out 14 fewer, because the flat mapping changes
+cell choices across the design. The added logic alone, cut at the base nets
+that it joins and mapped by the same script, is 42 gates and
 the two flops. A resynthesized netlist is therefore not the ECO netlist. The
 ECO copies the new logic into the frozen database at the nets where it joins,
 and the budget of 250 added or moved cells counts that patch. Only registers
