@@ -48,4 +48,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 44_tree_stage_gap_analysis,,analysis,,,,,,,"STA on run 34 at ss with the tree stage estimate and sign-off SPEF spliced net by net: the 0.213 ns gap is trunk nets +0.132 (capacitance; the estimate misses the doubled spacing), balance-chain nets +0.068 (3.10 pF estimated against 1.05 pF extracted), later layout changes +0.018; both net groups at sign-off values give 3.562 ns at the tree stage (0.036 ns under sign-off); no flow stage run"
 45_repaired_sequencer_first_layout,23541eb,cts,-1.267,-78.2,,,,,"make gds in a clone whose build folder began empty; 76848 cells; placement -0.22 ns; tree-stage repair left bready_hold at -1.267 ns at ss through the head mux, the start pick and two wire-buffer chains; hold term moved off the start pick (f840898); stopped in global route"
 46_repaired_sequencer_bready_off_pick,f840898,global_route,-0.10,-0.23,0.05,0,,,make gds in the clone of run 45 with its build folder emptied; 76386 cells; tree stage -0.141 ns after repair; global route no overflow; stopped in detailed route when the failed-read case needed a funnel change (40ad60b)
-47_repaired_funnel_empty_folder,40ad60b,route,-0.12,-0.55,0.05,0,0,,make gds in a clone whose build folder began empty; 77383 cells; tree stage -0.292 ns after repair; global route no overflow; detailed route 0 violations; repair round running when recorded; no sign-off run
+47_repaired_funnel_empty_folder,40ad60b,route_repair,0.419,0.00,0.051,0,0,,make gds in a clone whose build folder began empty; 77383 cells; tree stage -0.292 ns after repair; global route no overflow; detailed route 0 violations; routed +0.419 ns setup at ss and +0.051 ns hold at ff by the flow; 200 antenna nets; repair round stopped on DRT-0053 in its detailed route; no sign-off run
