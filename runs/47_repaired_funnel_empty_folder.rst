@@ -37,7 +37,7 @@ instance, and then stopped in its detailed route::
    Error: route_repair.tcl, 214 DRT-0053
 
 The router's stop is not diagnosed, and flow/run_again.sh retries only on
-DRT-1231, so make ended there at 08:18. The 200 antenna nets are four times
+DRT-1231, so make ended there at 08:18. The antenna nets were not compared with
 run 31's count after its routes. The hold round, the final stage, the GDS
 and every sign-off run did not run. The picture shows the placement after
 the tree stage (``img/47_tree_stage.png``).
