@@ -210,7 +210,20 @@ foreach sram [sram_instances] {
 
 # The clock trunks keep the wires of the routed stage: route_detailed holds
 # them (flow/route_common.tcl), unless the round changed one.
-route_detailed 5_2_route_drc.rpt
+#
+# A round that changed no instance and removed no wire leaves the routes as
+# they are, and the detailed route is skipped: it would read and write back
+# the same wires. In run 47 the round changed nothing, its route held the
+# five trunks, and the route of the first antenna round, which gave the
+# trunk clk_south_r1_net a diode and routed it again, stopped the router
+# (DRT-0053, "updateGCWorker cannot find frNet in DRWorker"). Without the
+# skipped route the antenna round's route is the session's first.
+set changed_count [expr {[dict get $counts new] + [dict get $counts resized] + [dict get $counts moved] + [dict get $counts rewired]}]
+if {$changed_count == 0 && $destroyed == 0} {
+    utl::report "route_repair: no instance changed and no wire removed, the detailed route is skipped"
+} else {
+    route_detailed 5_2_route_drc.rpt
+}
 set antennas [repair_routed_antennas 5 5_2_route_drc.rpt]
 utl::report "route_repair: $antennas nets over the antenna ratio after repair"
 report_to 5_2_antennas.txt {
