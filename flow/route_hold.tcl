@@ -64,6 +64,74 @@ proc instance_nets {} {
     return $found
 }
 
+# The repair round repairs slew and capacitance before its antenna rounds,
+# whose diodes and new routes can take a net over a limit again: in run 48
+# the net _035676_, a nand2_2 driving a nand2_1 280 um away and the diode
+# antenna_r1_70, read 1.07 ns at ss against the SDC's 1.0 ns. Its wire stays
+# as routed, so the driver of each output pin over a limit by the extracted
+# parasitics takes the next drive strength of its own kind, until the pin
+# meets the limit. A register, a clock driver, a cell held from sizing or a
+# driver with no stronger kind is reported and left.
+proc limit_driver_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[lindex $line end] ne "(VIOLATED)"} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+        if {$pin ni $pins} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc stronger_master {master} {
+    if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem drive]} { return NULL }
+    set found NULL
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {![regexp {^(.*_)(\d+)$} [$candidate getName] -> other strength]} continue
+            if {$other ne $stem || $strength <= $drive} continue
+            if {$found eq "NULL" || $strength < $found_strength} {
+                set found $candidate
+                set found_strength $strength
+            }
+        }
+    }
+    return $found
+}
+
+proc size_up_limit_drivers {held_masters} {
+    set sized {}
+    set left {}
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set pins [limit_driver_pins]
+        set changed 0
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set master [$inst getMaster]
+            set held [sta::is_clock $pin]
+            foreach pattern $held_masters {
+                if {[string match $pattern [$master getName]]} { set held 1 }
+            }
+            set stronger [expr {$held ? "NULL" : [stronger_master $master]}]
+            if {$stronger eq "NULL"} {
+                dict set left $name [$master getName]
+                continue
+            }
+            replace_cell [get_full_name [get_cells -of_objects $pin]] [$stronger getName]
+            lappend sized "[$inst getName] [$master getName] to [$stronger getName]"
+            incr changed
+        }
+        if {!$changed} break
+    }
+    foreach line $sized { utl::report "route_hold: sized up $line" }
+    dict for {name master} $left { utl::report "route_hold: $name ($master) over a limit, left" }
+    return [llength $sized]
+}
+
 # The first hold round repairs on estimates for the nets that it changes; in
 # run 25 (on run 24's repair round) that left -0.033 ns at ff and -0.002 ns
 # at tt once routed. So the stage is written and extracted after each round,
@@ -75,8 +143,10 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
         estimate_parasitics -placement
         read_corner_spefs [file rootname $::env(OUTPUT)]
         set worst_hold [tcl::mathfunc::min {*}[lmap corner [dict keys $::corner_rules] { sta::worst_slack -corner $corner -min }]]
-        if {$worst_hold >= 0.02} break
-        utl::report [format "route_hold: hold round %d, worst hold %.3f ns on the extraction" $hold_round $worst_hold]
+        set limit_pins [llength [limit_driver_pins]]
+        if {$worst_hold >= 0.02 && !$limit_pins} break
+        utl::report [format "route_hold: hold round %d, worst hold %.3f ns and %d driver pins over a limit on the extraction" \
+            $hold_round $worst_hold $limit_pins]
     }
     set before [instance_nets]
 
@@ -85,10 +155,15 @@ for {set hold_round 1} {$hold_round <= 2} {incr hold_round} {
 
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_buffer_removal
     set_case_analysis 0 [get_ports {scan_in[*]}]
+    utl::report "route_hold: [size_up_limit_drivers $held_masters] drivers sized up for slew or capacitance"
 
+    # Cells that kept their master are locked, so that only new and resized
+    # cells are legalized.
     set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+                && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
