@@ -1,0 +1,100 @@
+=====================================================
+48 Run 47 taken on from its routes: repair and hold
+=====================================================
+
+``make gds feed-points NUM_THREADS=8`` in the clone of run 47, on its
+stages up to the detailed route (their content stamps unchanged), after
+two flow changes. The RTL is run 47's (40ad60b, the same sources as main).
+
+Repair round: the skipped route
+-------------------------------
+
+Run 47's repair round changed no instance and then stopped in the route of
+its first antenna round, which gave the trunk ``clk_south_r1_net`` a diode
+and routed it again (``[ERROR DRT-0053] updateGCWorker cannot find frNet in
+DRWorker``, at 80% of the first iteration, 8,776 violations). Ahead of it
+the round had run a detailed route that changed nothing, with the five
+trunks held.
+
+A scratch trial on run 47's ``5_route.odb`` (seven threads, outside make,
+not committed) repeated the two routes without the diodes: a route with the
+five trunks held, then ``clk_south_r1_net``'s wire removed and a second
+route with four held. It ended with 0 violations and no stop, so switching
+a trunk from held to routed between two routes of a session is not the
+cause by itself. The router's stop stays undiagnosed.
+
+The repair round now skips its detailed route when it changed no instance
+and removed no wire (commit 2555ede), so the first antenna round's route
+is the session's first. On run 47's routes it ran through::
+
+   route_repair: no instance changed and no wire removed, the detailed route is skipped
+   antennas: round 1 added 297 diodes and 21 SRAM pin buffers, left 22 of 200 nets
+   antennas: round 2 added 29 diodes and 1 SRAM pin buffers, left 3 of 22 nets
+   antennas: round 3 added 3 diodes and 0 SRAM pin buffers, left 1 of 3 nets
+   antennas: round 4 added 1 diodes and 0 SRAM pin buffers, left 1 of 1 nets
+   after slow    setup   0.421 ns  hold   0.223 ns  slew   3  cap   0
+   after typical setup   3.392 ns  hold   0.071 ns  slew   0  cap   0
+   after fast    setup   4.261 ns  hold   0.046 ns  slew   0  cap   0
+   route_repair: 67 min
+
+Hold round: slew after the antenna rounds
+-----------------------------------------
+
+The three slew pins at ss are one net, ``_035676_``: the nand2_2
+``_092874_`` drives the nand2_1 ``_092875_`` 280 um away and the diode
+``antenna_r1_70``, at 1.07 ns against the SDC's 1.0 ns. The repair round
+repairs slew before its antenna rounds, and the hold round did not repair
+it at all, so the first hold round (29 min, 3 hold buffers, the last antenna
+net mended by a buffer) left it (``after slow ... slew 3``).
+
+The hold round now sizes up, by the extracted parasitics, the driver of
+each output pin over a slew or capacitance limit to the next drive strength
+of its kind, and legalizes the resized cells with the new ones (flow change
+of this run). Its second run on the same repair round::
+
+   route_hold: sized up _092874_ sky130_fd_sc_hd__nand2_2 to sky130_fd_sc_hd__nand2_4
+   route_hold: 1 drivers sized up for slew or capacitance
+   route_hold: 3 cells added, 12 nets routed again
+   after slow    setup   0.421 ns  hold   0.240 ns  slew   0  cap   0
+   after typical setup   3.392 ns  hold   0.080 ns  slew   0  cap   0
+   after fast    setup   4.261 ns  hold   0.051 ns  slew   0  cap   0
+   route_hold: 0 nets over the antenna ratio, 35 min
+
+The first hold round's database was replaced by this one; the repair
+round's database was not run again, since the hold round's change does not
+reach it.
+
+Final stage and GDS
+-------------------
+
+::
+
+   final: 5 clock trunks whole, 0 nets routed again
+   final: 0 nets over the antenna ratio
+   final: every connected net has a wire
+   final slow    setup   0.421 ns  hold   0.240 ns  slew   0  cap   0
+   final typical setup   3.392 ns  hold   0.080 ns  slew   0  cap   0
+   final fast    setup   4.261 ns  hold   0.051 ns  slew   0  cap   0
+   stream: wrote build/rmap_target/6_final.gds with 365 cells, 14 of them vias
+
+These are the flow's figures, by the same extraction rules and cut
+resistances as sign-off's, not sign-off's own. The picture of the final
+layout is ``img/48_final.png``. At commit c9b0bf9 a ``make gds
+feed-points`` in the clone found every stage up to date by its content
+stamps.
+
+Not run when this record was written: the whole sign-off run of this
+layout (started with ``--record`` at 20:00, since the RTL repair moved the
+recorded figures), the own checks on it, the ECO layout on it (started at
+20:00, four threads), the ECO's whole sign-off and its checks, and
+``make signoff`` from an empty build folder.
+
+==============================  ===========  ===========
+Figure                          Run 47       Run 48
+==============================  ===========  ===========
+Setup at ss, flow extraction    +0.419 ns    +0.421 ns
+Hold at ff, flow extraction     +0.051 ns    +0.051 ns
+Slew pins at ss                 0            0
+Antenna nets                    200          0
+Final database                  none         written
+==============================  ===========  ===========
