@@ -83,11 +83,8 @@ layout is ``img/48_final.png``. At commit c9b0bf9 a ``make gds
 feed-points`` in the clone found every stage up to date by its content
 stamps.
 
-Not run when this record was written: the whole sign-off run of this
-layout (started with ``--record`` at 20:00, since the RTL repair moved the
-recorded figures), the own checks on it, the ECO layout on it (started at
-20:00, four threads), the ECO's whole sign-off and its checks, and
-``make signoff`` from an empty build folder.
+Not run in this record: the ECO's whole sign-off and its checks on this
+base, and ``make signoff`` from an empty build folder.
 
 ==============================  ===========  ===========
 Figure                          Run 47       Run 48
@@ -98,3 +95,44 @@ Slew pins at ss                 0            0
 Antenna nets                    200          0
 Final database                  none         written
 ==============================  ===========  ===========
+
+Sign-off and own checks
+-----------------------
+
+The whole sign-off run of this layout, ``signoff run signoff/rmap_target.toml
+-D build=build/rmap_target --record --out build/signoff/full-rmap_target``
+in the clone at c9b0bf9, started at 20:00 beside the ECO layout and the CI
+run, ended after 4,023 s::
+
+   PASS  lvs          10 of 10 items passed, 2156 s
+   PASS  drc          3 of 3 items passed, 4023 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rmap_target: 30 passed; not applicable: frozen, levels, faults, record
+
+It was run with ``--record`` because the repair moved the recorded figures
+(wire length 6.78284e6 um against 6.56056e6, setup slack 0.421 against
+0.152 ns), so its ``record`` compared nothing; runs/signoff.csv holds the
+figures that it wrote (base rows only). Sign-off's figures: setup +0.421 ns,
+hold +0.051 ns, 171.4 mW *(est.)*, cell area 950,590 um2, 77,375 cells
+after synthesis, no antenna net, DRC and LVS clean.
+
+The own checks, ``make -k scan-sim xcheck-final check-clock
+check-utilization check-current check-current-faults`` with CLOCK_SPEF on
+that run's parasitics, started at 20:50::
+
+   scan_sim: PASSED 8 chains, 14156 flops
+   XCHECK PASS
+   check_clock: ss_100C_1v60 func clk     14086     16      2.848      3.650      3.364      0.801  u_window.entry_transaction[87]$_DFF_P_/CLK
+   check_clock: FAIL ss_100C_1v60 func: clk skew 0.801 ns over 0.7 ns
+   check_clock: FAIL ss_100C_1v60 shift: clk skew 0.801 ns over 0.7 ns
+   check_clock: PASSED tt_025C_1v80 func
+   check_clock: PASSED ff_n40C_1v95 func
+   check_floorplan: PASSED on build/rmap_target/6_final.odb
+   check_current: PASS
+
+``check-current-faults`` failed on each damaged input for its reason. The
+clock check misses skew at ss by 0.101 ns (run 39: 0.656 ns, earliest sink
+2.942 ns); its earliest sink is 2.848 ns, and the cause has not been traced.
+It stands in signoff/pending under ``check_clock``.
+
+CI from a clean clone of eb823d2 with an empty HOME passed in 1,496 s.

@@ -22,7 +22,7 @@ pins on the east edge. The grey lines are the met5 supply straps.
 | Release | Commit that rebuilds it | Contents | Status |
 |---|---|---|---|
 | 1.0 | fa8af5d | base revision (run 28) and ECO revision (run 29) | both signed off; `make signoff` from a clean checkout (run 30) |
-| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps every unchanged wire, repaired reply sequencer and transmit funnel, complete views | not signed off: the present RTL (40ad60b) has the base's final layout (run 48, flow at c9b0bf9) without a sign-off run, and no ECO layout; before the repair the base (run 34) was signed off at d214069 and rebuilt from an empty build folder at c6a025d (run 39) |
+| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps every unchanged wire, repaired reply sequencer and transmit funnel, complete views | not signed off: the present RTL (40ad60b) has the base's final layout (run 48, flow at c9b0bf9), whose whole sign-off run passes and whose clock check fails at ss, and no finished ECO layout; before the repair the base (run 34) was signed off at d214069 and rebuilt from an empty build folder at c6a025d (run 39) |
 
 To rebuild release 1.0, check out fa8af5d and run `make signoff` there. Its
 figures are the ones in the tables below.
@@ -34,9 +34,11 @@ sequencer and the transmit funnel (Tanigawa-RMAP Specification, sections
 3.4 and 5.4). The repair changes the base RTL (last at commit 40ad60b). The base
 revision of the present RTL has a final database and GDS by the flow of
 c9b0bf9 (run 48: setup +0.421 ns at ss and hold +0.051 ns at ff by the
-flow's extraction, no slew pin, no antenna net), with no whole sign-off
-run or own check on it yet; the ECO revision has no layout on it yet;
-signoff/pending lists each open item. The bench passes
+flow's extraction, no slew pin, no antenna net), and its whole sign-off run
+ended in `SIGNOFF PASS rmap_target: 30 passed` (run 48, with `--record`);
+of the own checks, the clock check misses skew at ss (0.801 ns against
+0.7 ns) and the others pass. The ECO revision has no finished layout or
+sign-off run on it yet; signoff/pending lists each open item. The bench passes
 every run on the present RTL, with the directed cases of the repair. Before
 the repair, run 34 (flow at c6a025d) built the base to GDS and its whole
 sign-off run ended in `SIGNOFF PASS rmap_target: 31 passed` at d214069, and
@@ -96,7 +98,7 @@ database.
 | Core clock setup at ss_100C_1v60, func | WNS >= 0 at 13.333 ns | +0.095 ns at ss, `u_window.state[10]` to the enable of `u_window.gen_entry[9].u_payload_gate.u_gate`; tt +3.42 ns, ff +4.29 ns; shift met at every corner (run 26: +0.134 ns) | 28, be684c9 |
 | Hold, func and shift | WNS >= 0 | +0.031 ns at worst (ff, from the port `sf2_tx_ready`), +0.098 ns at tt, +0.340 ns at ss, after the hold round's buffers (run 26: +0.028 ns) | 28, be684c9 |
 | Clock insertion delay at ss | <= 3.8 ns | 3.790 ns at `u_window.entry_pages[98]`, on sign-off's parasitics, met by 10 ps; tt 2.125 ns, ff 1.393 ns (run 26: 3.837 ns) | 28, be684c9 |
-| Clock skew at ss, tt, ff | <= 0.7 ns, SRAM clock pins included | 0.478 ns at ss, 0.287 ns at tt, 0.181 ns at ff by the rising edge on sign-off's parasitics, met (run 26: 0.525 ns at ss) | 28, be684c9 |
+| Clock skew at ss, tt, ff | <= 0.7 ns, SRAM clock pins included | release 1.0: 0.478 ns at ss, 0.287 ns at tt, 0.181 ns at ff by the rising edge on sign-off's parasitics, met (run 26: 0.525 ns at ss); present RTL: 0.801 ns at ss, missed, 0.423 ns at tt (run 48) | 28, be684c9; 48, c9b0bf9 |
 | Clock-pin slew at tt | <= 150 ps | 124 ps at worst (`range_base[243]`), met (run 14: 451 ps, 600 pins over) | 28, be684c9 |
 | Global route overflow | 0 | 0 | 18, 9a5a1d8 |
 | Detailed route | no violation | none after the router (65 min at 8 threads, run 20, on run 18's global routes), the repair round (81 min, run 24) and the hold round (34 min); sign-off's routing check passes, and no connected net is left without a wire | 28, be684c9 |
@@ -233,7 +235,7 @@ open, is listed below with the run that gave each figure.
 | Static drop from the west ends and from both ends | `signoff/rmap_target_west.toml` beside the base configuration | run 34, sign-off's `ir`: 0.247% both ends, 0.672% west only (run 28: 0.44% and 1.36%) |
 | Clock tree | each node at its parent held inside its sinks' box (Floorplan, section 6.1); the repair, hold and antenna rounds hold the trunks; the clock passes on the routed layout are removed (section 6.4) | run 34, clock check on sign-off's parasitics: latest sink 3.598 ns at ss (aim 3.70 ns, limit 3.8 ns; release 1.0: 3.790 ns), skew 0.656 ns; the tree stage read 3.811 ns, 0.213 ns above sign-off, so the 30 ps agreement is open: the tree still balances on global routes |
 | ECO that keeps the frozen wires | the reserve is formed from the registered free count and a flop holding the enable of the cycle before; every unchanged base wire is held in the ECO's routes, and the wires of nets that end with their base pins are detached around the incremental global route; `eco_compare` fails on any unchanged net with other wires | run 41 (ECO RTL patch of 428d9f5 on run 34's base): sign-off antenna passes, setup +0.153 ns at ss (`--only antenna,slack`), 5 unchanged nets with other wires; run 42 (layout code of 428d9f5): the same 5 nets, whole ECO sign-off 31 passed and `record` failed; run 43 (present layout code, a832afd): `eco_compare` passes (85,947 of 85,947 and 3,183 of 3,183), whole sign-off outcome lost with the machine; not run on a base of the repaired RTL (signoff/pending) |
-| Reply sequencer and funnel repair | an acknowledgment is first class when its port is empty (funnel idle, no word at `sf<n>_tx`) in the cycle after its response handshake; first-class acknowledgments start in response order; `axi_bready` is held while a second-class acknowledgment waits for its header, registered without the start pick; an ending funnel with a stalled transmitter does not fetch, and a line request goes first after a fetch has kept it out (f840898); a failed read's unread pages are freed from the funnel's own list after it goes idle (40ad60b) | bench at d3231b5 with the directed cases: every run passes, acknowledgment latency at most 5 ready cycles in every run, workload 982 and 985 words per 1,000 cycles; on the RTL before the repair the two directed cases fail (7 ready cycles; port 3's reply stopped after 3 of 5 words), and the failed-read case gives 20 ready cycles on the RTL of 5bc2977 (4 at 40ad60b); sign-off's function checks at d3231b5 pass (`make signoff-function`: coverage 99.87% of lines and 99.56% of branches, mutants 27 of 30 and 20 of 20 caught, survivors 25, 28, 29); CI passed from a clean clone with an empty HOME at a071ac0 in 987 s; run 45 stopped at the tree stage (bready_hold -1.27 ns), run 46 reached global route at -0.10 ns with no overflow and was stopped for the funnel change; run 47 (40ad60b, from an empty build folder) routed clean (setup +0.419 ns at ss, hold +0.051 ns at ff by the flow's extraction, 200 antenna nets) and stopped in the repair round's detailed route on DRT-0053; run 48 took it on with the flow of c9b0bf9 (the repair round skips a route that would change nothing; the hold round sizes up drivers over a slew limit) to a final database and GDS: setup +0.421 ns at ss, hold +0.051 ns at ff by the flow's extraction, slew 0, 0 antenna nets; no whole sign-off run or own check on it yet, and no ECO layout on it (signoff/pending) |
+| Reply sequencer and funnel repair | an acknowledgment is first class when its port is empty (funnel idle, no word at `sf<n>_tx`) in the cycle after its response handshake; first-class acknowledgments start in response order; `axi_bready` is held while a second-class acknowledgment waits for its header, registered without the start pick; an ending funnel with a stalled transmitter does not fetch, and a line request goes first after a fetch has kept it out (f840898); a failed read's unread pages are freed from the funnel's own list after it goes idle (40ad60b) | bench at d3231b5 with the directed cases: every run passes, acknowledgment latency at most 5 ready cycles in every run, workload 982 and 985 words per 1,000 cycles; on the RTL before the repair the two directed cases fail (7 ready cycles; port 3's reply stopped after 3 of 5 words), and the failed-read case gives 20 ready cycles on the RTL of 5bc2977 (4 at 40ad60b); sign-off's function checks at d3231b5 pass (`make signoff-function`: coverage 99.87% of lines and 99.56% of branches, mutants 27 of 30 and 20 of 20 caught, survivors 25, 28, 29); CI passed from a clean clone with an empty HOME at a071ac0 in 987 s; run 45 stopped at the tree stage (bready_hold -1.27 ns), run 46 reached global route at -0.10 ns with no overflow and was stopped for the funnel change; run 47 (40ad60b, from an empty build folder) routed clean (setup +0.419 ns at ss, hold +0.051 ns at ff by the flow's extraction, 200 antenna nets) and stopped in the repair round's detailed route on DRT-0053; run 48 took it on with the flow of c9b0bf9 (the repair round skips a route that would change nothing; the hold round sizes up drivers over a slew limit) to a final database and GDS: setup +0.421 ns at ss, hold +0.051 ns at ff by the flow's extraction, slew 0, 0 antenna nets; its whole sign-off run ends in `SIGNOFF PASS rmap_target: 30 passed` (with `--record`, runs/signoff.csv renewed), scan shift, four-state, floorplan and current checks pass, the clock check fails at ss (skew 0.801 ns against 0.7 ns), and the ECO revision has no finished layout or sign-off on it (signoff/pending) |
 | Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | run 34: PASS 15 views; the ECO's views not built on main's layout |
 | Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2) | Floorplan tables regenerated from run 34; the Integration Notes give run 34's clock arrivals, transitions, views' arrivals, input loads, drops and supply pins (commit a756051); the release note 1.1 is not written |
 | Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); the second whole run at d214069 ends in `SIGNOFF PASS rmap_target: 31 passed` (DRC 2,328 s); CI passed from a clean clone with an empty HOME at 7185255 in 635 s, at fd1c88e in 832 s, at dc90b73 in 595 s and at b43a402 in 538 s; run 39 rebuilt it from an empty build folder at c6a025d in 12,023 s with the same SHA-256 at every stage (`SIGNOFF PASS rmap_target: 30 passed`) |
