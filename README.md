@@ -22,7 +22,7 @@ pins on the east edge. The grey lines are the met5 supply straps.
 | Release | Commit that rebuilds it | Contents | Status |
 |---|---|---|---|
 | 1.0 | fa8af5d | base revision (run 28) and ECO revision (run 29) | both signed off; `make signoff` from a clean checkout (run 30) |
-| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps every unchanged wire, repaired reply sequencer and transmit funnel, complete views | not signed off: the present RTL (40ad60b) has the base's final layout (run 48, flow at c9b0bf9), whose whole sign-off run passes and whose clock check fails at ss, and no finished ECO layout; before the repair the base (run 34) was signed off at d214069 and rebuilt from an empty build folder at c6a025d (run 39) |
+| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps every unchanged wire, repaired reply sequencer and transmit funnel, complete views | not signed off: the present RTL (40ad60b) has the base's final layout (run 48, flow at c9b0bf9), whose whole sign-off run passes and whose clock check fails at ss, and the ECO layout of run 49 without a sign-off verdict; before the repair the base (run 34) was signed off at d214069 and rebuilt from an empty build folder at c6a025d (run 39) |
 
 To rebuild release 1.0, check out fa8af5d and run `make signoff` there. Its
 figures are the ones in the tables below.
@@ -37,8 +37,9 @@ c9b0bf9 (run 48: setup +0.421 ns at ss and hold +0.051 ns at ff by the
 flow's extraction, no slew pin, no antenna net), and its whole sign-off run
 ended in `SIGNOFF PASS rmap_target: 30 passed` (run 48, with `--record`);
 of the own checks, the clock check misses skew at ss (0.801 ns against
-0.7 ns) and the others pass. The ECO revision has no finished layout or
-sign-off run on it yet; signoff/pending lists each open item. The bench passes
+0.7 ns) and the others pass. The ECO revision laid on that base
+(run 49) passes its own checks (78 cells added, every other wire kept),
+with no whole sign-off verdict yet; signoff/pending lists each open item. The bench passes
 every run on the present RTL, with the directed cases of the repair. Before
 the repair, run 34 (flow at c6a025d) built the base to GDS and its whole
 sign-off run ended in `SIGNOFF PASS rmap_target: 31 passed` at d214069, and
@@ -234,11 +235,11 @@ open, is listed below with the run that gave each figure.
 | Current density | `make check-current` on sign-off's current files, in `make signoff-base`, and `make check-current-faults` | run 34's final layout: passes, worst via4 cut 0.606 of the limit (0.836 fed from the west only); release 1.0's layout (run 28) fails at 1.34 |
 | Static drop from the west ends and from both ends | `signoff/rmap_target_west.toml` beside the base configuration | run 34, sign-off's `ir`: 0.247% both ends, 0.672% west only (run 28: 0.44% and 1.36%) |
 | Clock tree | each node at its parent held inside its sinks' box (Floorplan, section 6.1); the repair, hold and antenna rounds hold the trunks; the clock passes on the routed layout are removed (section 6.4) | run 34, clock check on sign-off's parasitics: latest sink 3.598 ns at ss (aim 3.70 ns, limit 3.8 ns; release 1.0: 3.790 ns), skew 0.656 ns; the tree stage read 3.811 ns, 0.213 ns above sign-off, so the 30 ps agreement is open: the tree still balances on global routes |
-| ECO that keeps the frozen wires | the reserve is formed from the registered free count and a flop holding the enable of the cycle before; every unchanged base wire is held in the ECO's routes, and the wires of nets that end with their base pins are detached around the incremental global route; `eco_compare` fails on any unchanged net with other wires | run 41 (ECO RTL patch of 428d9f5 on run 34's base): sign-off antenna passes, setup +0.153 ns at ss (`--only antenna,slack`), 5 unchanged nets with other wires; run 42 (layout code of 428d9f5): the same 5 nets, whole ECO sign-off 31 passed and `record` failed; run 43 (present layout code, a832afd): `eco_compare` passes (85,947 of 85,947 and 3,183 of 3,183), whole sign-off outcome lost with the machine; not run on a base of the repaired RTL (signoff/pending) |
-| Reply sequencer and funnel repair | an acknowledgment is first class when its port is empty (funnel idle, no word at `sf<n>_tx`) in the cycle after its response handshake; first-class acknowledgments start in response order; `axi_bready` is held while a second-class acknowledgment waits for its header, registered without the start pick; an ending funnel with a stalled transmitter does not fetch, and a line request goes first after a fetch has kept it out (f840898); a failed read's unread pages are freed from the funnel's own list after it goes idle (40ad60b) | bench at d3231b5 with the directed cases: every run passes, acknowledgment latency at most 5 ready cycles in every run, workload 982 and 985 words per 1,000 cycles; on the RTL before the repair the two directed cases fail (7 ready cycles; port 3's reply stopped after 3 of 5 words), and the failed-read case gives 20 ready cycles on the RTL of 5bc2977 (4 at 40ad60b); sign-off's function checks at d3231b5 pass (`make signoff-function`: coverage 99.87% of lines and 99.56% of branches, mutants 27 of 30 and 20 of 20 caught, survivors 25, 28, 29); CI passed from a clean clone with an empty HOME at a071ac0 in 987 s; run 45 stopped at the tree stage (bready_hold -1.27 ns), run 46 reached global route at -0.10 ns with no overflow and was stopped for the funnel change; run 47 (40ad60b, from an empty build folder) routed clean (setup +0.419 ns at ss, hold +0.051 ns at ff by the flow's extraction, 200 antenna nets) and stopped in the repair round's detailed route on DRT-0053; run 48 took it on with the flow of c9b0bf9 (the repair round skips a route that would change nothing; the hold round sizes up drivers over a slew limit) to a final database and GDS: setup +0.421 ns at ss, hold +0.051 ns at ff by the flow's extraction, slew 0, 0 antenna nets; its whole sign-off run ends in `SIGNOFF PASS rmap_target: 30 passed` (with `--record`, runs/signoff.csv renewed), scan shift, four-state, floorplan and current checks pass, the clock check fails at ss (skew 0.801 ns against 0.7 ns), and the ECO revision has no finished layout or sign-off on it (signoff/pending) |
+| ECO that keeps the frozen wires | the reserve is formed from the registered free count and a flop holding the enable of the cycle before; every unchanged base wire is held in the ECO's routes, and the wires of nets that end with their base pins are detached around the incremental global route; `eco_compare` fails on any unchanged net with other wires | run 41 (ECO RTL patch of 428d9f5 on run 34's base): sign-off antenna passes, setup +0.153 ns at ss (`--only antenna,slack`), 5 unchanged nets with other wires; run 42 (layout code of 428d9f5): the same 5 nets, whole ECO sign-off 31 passed and `record` failed; run 43 (present layout code, a832afd): `eco_compare` passes (85,947 of 85,947 and 3,183 of 3,183), whole sign-off outcome lost with the machine; run 49 (present code on run 48's base, c9b0bf9): 78 cells added, `eco_compare` passes (3,124 of 3,124 clock nets and 86,970 of 86,970 other nets keep their wires), scan shift, four-state and utilization checks pass, setup +0.407 ns at ss by the flow; its whole sign-off has no verdict yet (signoff/pending) |
+| Reply sequencer and funnel repair | an acknowledgment is first class when its port is empty (funnel idle, no word at `sf<n>_tx`) in the cycle after its response handshake; first-class acknowledgments start in response order; `axi_bready` is held while a second-class acknowledgment waits for its header, registered without the start pick; an ending funnel with a stalled transmitter does not fetch, and a line request goes first after a fetch has kept it out (f840898); a failed read's unread pages are freed from the funnel's own list after it goes idle (40ad60b) | bench at d3231b5 with the directed cases: every run passes, acknowledgment latency at most 5 ready cycles in every run, workload 982 and 985 words per 1,000 cycles; on the RTL before the repair the two directed cases fail (7 ready cycles; port 3's reply stopped after 3 of 5 words), and the failed-read case gives 20 ready cycles on the RTL of 5bc2977 (4 at 40ad60b); sign-off's function checks at d3231b5 pass (`make signoff-function`: coverage 99.87% of lines and 99.56% of branches, mutants 27 of 30 and 20 of 20 caught, survivors 25, 28, 29); CI passed from a clean clone with an empty HOME at a071ac0 in 987 s; run 45 stopped at the tree stage (bready_hold -1.27 ns), run 46 reached global route at -0.10 ns with no overflow and was stopped for the funnel change; run 47 (40ad60b, from an empty build folder) routed clean (setup +0.419 ns at ss, hold +0.051 ns at ff by the flow's extraction, 200 antenna nets) and stopped in the repair round's detailed route on DRT-0053; run 48 took it on with the flow of c9b0bf9 (the repair round skips a route that would change nothing; the hold round sizes up drivers over a slew limit) to a final database and GDS: setup +0.421 ns at ss, hold +0.051 ns at ff by the flow's extraction, slew 0, 0 antenna nets; its whole sign-off run ends in `SIGNOFF PASS rmap_target: 30 passed` (with `--record`, runs/signoff.csv renewed), scan shift, four-state, floorplan and current checks pass, the clock check fails at ss (skew 0.801 ns against 0.7 ns), and the ECO revision laid on it (run 49) passes its own checks with no whole sign-off verdict yet (signoff/pending) |
 | Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | run 34: PASS 15 views; the ECO's views not built on main's layout |
 | Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2) | Floorplan tables regenerated from run 34; the Integration Notes give run 34's clock arrivals, transitions, views' arrivals, input loads, drops and supply pins (commit a756051); the release note 1.1 is not written |
-| Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); the second whole run at d214069 ends in `SIGNOFF PASS rmap_target: 31 passed` (DRC 2,328 s); CI passed from a clean clone with an empty HOME at 7185255 in 635 s, at fd1c88e in 832 s, at dc90b73 in 595 s and at b43a402 in 538 s; run 39 rebuilt it from an empty build folder at c6a025d in 12,023 s with the same SHA-256 at every stage (`SIGNOFF PASS rmap_target: 30 passed`) |
+| Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); the second whole run at d214069 ends in `SIGNOFF PASS rmap_target: 31 passed` (DRC 2,328 s); CI passed from a clean clone with an empty HOME at 7185255 in 635 s, at fd1c88e in 832 s, at dc90b73 in 595 s and at b43a402 in 538 s; run 39 rebuilt it from an empty build folder at c6a025d in 12,023 s with the same SHA-256 at every stage (`SIGNOFF PASS rmap_target: 30 passed`); present RTL: run 48 (run 47's routes taken on by the flow of c9b0bf9) ends its whole sign-off in `SIGNOFF PASS rmap_target: 30 passed` with `--record` (base rows of runs/signoff.csv renewed), and its clock check misses skew at ss (0.801 ns against 0.7 ns; signoff/pending) |
 | Release 1.1 | not built | needs the ECO revision laid out on the present base (the base is run 48's layout) and signed off by `make signoff` from an empty build folder (signoff/pending), the tree-stage agreement (or its best figure after three attempts; attempts so far: one, direct paths; run 44 traces the 0.213 ns gap), `signoff run --release` on both and the release note |
 
 Left weak or not run in the bench of main (d3231b5):
