@@ -43,8 +43,15 @@ eco-check-utilization``, from 21:08::
 
 ``eco-check-faults`` failed on each of its damaged inputs for its reason
 (moved cells, moved clock and signal wires, a stray clock, another leaf, an
-unstitched flop, the base's chain report). ``eco-check-clock`` reads the
-ECO sign-off run's parasitics and was not run before that run ended.
+unstitched flop, the base's chain report). ``eco-check-clock``, run at 21:46 on the
+parasitics that the ECO sign-off run had written, fails as the base's clock
+check does::
+
+   check_clock: ss_100C_1v60 func clk     14088     16      2.849      3.649      3.365      0.801  u_window.entry_transaction[87]$_DFF_P_/CLK
+   check_clock: FAIL ss_100C_1v60 func: clk skew 0.801 ns over 0.7 ns
+   check_clock: FAIL ss_100C_1v60 shift: clk skew 0.801 ns over 0.7 ns
+   check_clock: PASSED tt_025C_1v80 func
+   check_clock: PASSED ff_n40C_1v95 func
 
 The ECO's whole sign-off run (``signoff run signoff/rmap_target_eco.toml
 -D build=build/rmap_target_eco -D base=build/rmap_target --record``) started
