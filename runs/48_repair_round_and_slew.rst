@@ -136,3 +136,24 @@ clock check misses skew at ss by 0.101 ns (run 39: 0.656 ns, earliest sink
 It stands in signoff/pending under ``check_clock``.
 
 CI from a clean clone of eb823d2 with an empty HOME passed in 1,496 s.
+
+Weak points of the two flow changes, found on reading them again
+----------------------------------------------------------------
+
+- The slew repair sits one stage too late. The slew miss comes from the
+  repair round's own antenna rounds, so the right place for the check is
+  that round, after its antenna rounds. The hold round mends it instead,
+  because moving it would have meant running the repair round again
+  (67 minutes).
+- The hold round's ``limit_driver_pins`` reads the same
+  ``report_check_types -max_slew -max_capacitance -violators`` report that
+  the repair round reads for its long-net repair. Each stage parses that
+  report in its own way, where one shared procedure in
+  flow/route_common.tcl would serve both.
+- ``size_up_limit_drivers`` looks up each pin's cell twice.
+- The repair round's skip avoided DRT-0053 and did not explain it. A stop in
+  a later antenna round of a session is still possible.
+
+None of these was changed in this session. Changing a stage script changes
+its content stamp and its database, and there was no time left for the
+stages and sign-off runs that would then have to run again.
