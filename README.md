@@ -236,7 +236,7 @@ open, is listed below with the run that gave each figure.
 | Static drop from the west ends and from both ends | `signoff/rmap_target_west.toml` beside the base configuration | run 34, sign-off's `ir`: 0.247% both ends, 0.672% west only (run 28: 0.44% and 1.36%) |
 | Clock tree | each node at its parent held inside its sinks' box (Floorplan, section 6.1); the repair, hold and antenna rounds hold the trunks; the clock passes on the routed layout are removed (section 6.4) | run 34, clock check on sign-off's parasitics: latest sink 3.598 ns at ss (aim 3.70 ns, limit 3.8 ns; release 1.0: 3.790 ns), skew 0.656 ns; the tree stage read 3.811 ns, 0.213 ns above sign-off, so the 30 ps agreement is open: the tree still balances on global routes |
 | ECO that keeps the frozen wires | the reserve is formed from the registered free count and a flop holding the enable of the cycle before; every unchanged base wire is held in the ECO's routes, and the wires of nets that end with their base pins are detached around the incremental global route; `eco_compare` fails on any unchanged net with other wires | run 41 (ECO RTL patch of 428d9f5 on run 34's base): sign-off antenna passes, setup +0.153 ns at ss (`--only antenna,slack`), 5 unchanged nets with other wires; run 42 (layout code of 428d9f5): the same 5 nets, whole ECO sign-off 31 passed and `record` failed; run 43 (present layout code, a832afd): `eco_compare` passes (85,947 of 85,947 and 3,183 of 3,183), whole sign-off outcome lost with the machine; run 49 (present code on run 48's base, c9b0bf9): 78 cells added, `eco_compare` passes (3,124 of 3,124 clock nets and 86,970 of 86,970 other nets keep their wires), scan shift, four-state and utilization checks pass, setup +0.407 ns at ss by the flow; its whole sign-off has no verdict yet (signoff/pending) |
-| Reply sequencer and funnel repair | an acknowledgment is first class when its port is empty (funnel idle, no word at `sf<n>_tx`) in the cycle after its response handshake; first-class acknowledgments start in response order; `axi_bready` is held while a second-class acknowledgment waits for its header, registered without the start pick; an ending funnel with a stalled transmitter does not fetch, and a line request goes first after a fetch has kept it out (f840898); a failed read's unread pages are freed from the funnel's own list after it goes idle (40ad60b) | bench at d3231b5 with the directed cases: every run passes, acknowledgment latency at most 5 ready cycles in every run, workload 982 and 985 words per 1,000 cycles; on the RTL before the repair the two directed cases fail (7 ready cycles; port 3's reply stopped after 3 of 5 words), and the failed-read case gives 20 ready cycles on the RTL of 5bc2977 (4 at 40ad60b); sign-off's function checks at d3231b5 pass (`make signoff-function`: coverage 99.87% of lines and 99.56% of branches, mutants 27 of 30 and 20 of 20 caught, survivors 25, 28, 29); CI passed from a clean clone with an empty HOME at a071ac0 in 987 s; run 45 stopped at the tree stage (bready_hold -1.27 ns), run 46 reached global route at -0.10 ns with no overflow and was stopped for the funnel change; run 47 (40ad60b, from an empty build folder) routed clean (setup +0.419 ns at ss, hold +0.051 ns at ff by the flow's extraction, 200 antenna nets) and stopped in the repair round's detailed route on DRT-0053; run 48 took it on with the flow of c9b0bf9 (the repair round skips a route that would change nothing; the hold round sizes up drivers over a slew limit) to a final database and GDS: setup +0.421 ns at ss, hold +0.051 ns at ff by the flow's extraction, slew 0, 0 antenna nets; its whole sign-off run ends in `SIGNOFF PASS rmap_target: 30 passed` (with `--record`, runs/signoff.csv renewed), scan shift, four-state, floorplan and current checks pass, the clock check fails at ss (skew 0.801 ns against 0.7 ns), and the ECO revision laid on it (run 49) passes its own checks with no whole sign-off verdict yet (signoff/pending) |
+| Reply sequencer and funnel repair | an acknowledgment is first class when its port is empty (funnel idle, no word at `sf<n>_tx`) in the cycle after its response handshake; first-class acknowledgments start in response order; `axi_bready` is held while a second-class acknowledgment waits for its header, registered without the start pick; an ending funnel with a stalled transmitter does not fetch, and a line request goes first after a fetch has kept it out (f840898); a failed read's unread pages are freed from the funnel's own list after it goes idle (40ad60b) | bench at d3231b5 with the directed cases: every run passes, acknowledgment latency at most 5 ready cycles in every run, workload 982 and 985 words per 1,000 cycles; on the RTL before the repair the two directed cases fail (7 ready cycles; port 3's reply stopped after 3 of 5 words), and the failed-read case gives 20 ready cycles on the RTL of 5bc2977 (4 at 40ad60b); sign-off's function checks at d3231b5 pass (`make signoff-function`: coverage 99.87% of lines and 99.56% of branches, mutants 27 of 30 and 20 of 20 caught, survivors 25, 28, 29); CI passed from a clean clone with an empty HOME at a071ac0 in 987 s and at eb823d2 in 1,496 s (later commits change records, README and signoff/pending only); run 45 stopped at the tree stage (bready_hold -1.27 ns), run 46 reached global route at -0.10 ns with no overflow and was stopped for the funnel change; run 47 (40ad60b, from an empty build folder) routed clean (setup +0.419 ns at ss, hold +0.051 ns at ff by the flow's extraction, 200 antenna nets) and stopped in the repair round's detailed route on DRT-0053; run 48 took it on with the flow of c9b0bf9 (the repair round skips a route that would change nothing; the hold round sizes up drivers over a slew limit) to a final database and GDS: setup +0.421 ns at ss, hold +0.051 ns at ff by the flow's extraction, slew 0, 0 antenna nets; its whole sign-off run ends in `SIGNOFF PASS rmap_target: 30 passed` (with `--record`, runs/signoff.csv renewed), scan shift, four-state, floorplan and current checks pass, the clock check fails at ss (skew 0.801 ns against 0.7 ns), and the ECO revision laid on it (run 49) passes its own checks with no whole sign-off verdict yet (signoff/pending) |
 | Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | run 34: PASS 15 views; the ECO's views not built on main's layout |
 | Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2) | Floorplan tables regenerated from run 34; the Integration Notes give run 34's clock arrivals, transitions, views' arrivals, input loads, drops and supply pins (commit a756051); the release note 1.1 is not written |
 | Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); the second whole run at d214069 ends in `SIGNOFF PASS rmap_target: 31 passed` (DRC 2,328 s); CI passed from a clean clone with an empty HOME at 7185255 in 635 s, at fd1c88e in 832 s, at dc90b73 in 595 s and at b43a402 in 538 s; run 39 rebuilt it from an empty build folder at c6a025d in 12,023 s with the same SHA-256 at every stage (`SIGNOFF PASS rmap_target: 30 passed`); present RTL: run 48 (run 47's routes taken on by the flow of c9b0bf9) ends its whole sign-off in `SIGNOFF PASS rmap_target: 30 passed` with `--record` (base rows of runs/signoff.csv renewed), and its clock check misses skew at ss (0.801 ns against 0.7 ns; signoff/pending) |
