@@ -100,7 +100,7 @@
    logic [3:0]    write_busy;
    logic          staged_valid;
    logic [IW-1:0] staged_entry;
-@@ -455,6 +457,7 @@
+@@ -457,6 +459,7 @@
      .staging_free        (staging_free),
      .read_ahead_free     (read_ahead_free),
      .read_ahead_held     (read_ahead_held),
@@ -108,7 +108,7 @@
      .write_busy          (write_busy),
      .staged_valid        (staged_valid),
      .staged_entry        (staged_entry),
-@@ -514,6 +517,8 @@
+@@ -516,6 +519,8 @@
      .staging_free    (staging_free),
      .read_ahead_free (read_ahead_free),
      .read_ahead_held (read_ahead_held),
@@ -117,7 +117,7 @@
      .write_busy      (write_busy),
      .data_valid      (data_valid),
      .data_word       (data_word),
-@@ -682,6 +687,7 @@
+@@ -688,6 +693,7 @@
      .irq_pending         (irq_pending),
      .cfg_logical_address (cfg_logical_address),
      .cfg_key             (cfg_key),

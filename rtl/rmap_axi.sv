@@ -27,6 +27,10 @@ module rmap_axi
   output logic            done_error,
   output logic            event_axi_error,
 
+  // Write response taken in the cycle before its completion
+  output logic            response_valid,
+  output logic [IW-1:0]   response_id,
+
   // Staging read port
   output logic            stg_read_valid,
   output logic [8:0]      stg_read_line,
@@ -394,8 +398,6 @@ module rmap_axi
   // Write responses
   // ===========================================================================
 
-  logic            response_valid;
-  logic [IW-1:0]   response_id;
   logic [1:0]      response_code;
   logic            response_last;
 

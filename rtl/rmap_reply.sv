@@ -38,6 +38,8 @@ module rmap_reply
   input  logic [IW-1:0]            done_entry,
   input  logic                     done_write,
   input  logic                     done_error,
+  input  logic                     response_valid,
+  input  logic [IW-1:0]            response_id,
 
   // Read-ahead read port
   output logic                     ra_read_valid,
@@ -266,10 +268,21 @@ module rmap_reply
   // first, so that fetches cannot hold that shared path.
   logic [3:0]     line_request;
   logic           line_turn;
+  logic [3:0]     fetch_first;
 
   assign fetch_need  = head_valid & ~header_loaded & ~header_fetching & ~started
                      & (funnel_idle | (funnel_ending & ~tx_stalled));
-  assign fetch_grant = (line_turn && line_request != 4'b0000) ? 4'b0000 : pick_from(fetch_need, fetch_pointer);
+
+  // A head whose write response was taken at the last edge fetches ahead of every
+  // other port and of the line turn. Its header is then placed in time for a
+  // first-class start, and responses come at most one every two cycles.
+  for (genvar p = 0; p < 4; p++) begin : g_fetch_first
+    assign fetch_first[p] = fetch_need[p] && response_valid && response_id == head[p];
+  end
+
+  assign fetch_grant = (fetch_first != 4'b0000) ? fetch_first
+                     : (line_turn && line_request != 4'b0000) ? 4'b0000
+                     : pick_from(fetch_need, fetch_pointer);
   assign field_entry = fetch1_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -500,7 +513,7 @@ module rmap_reply
   // Acknowledgments whose response came while their port was empty and they stood
   // at its head go first, the earlier response first, then other write replies, then
   // read replies. The port's state is taken in the cycle after the response
-  // handshake, since the completion arrives a cycle later. A start takes two cycles.
+  // handshake, since the completion arrives a cycle later.
   logic [3:0] candidate;
   logic [3:0] urgent;
   logic [3:0] urgent_now;
@@ -534,8 +547,9 @@ module rmap_reply
     assign urgent_first[p] = class_urgent_old[p] && (class_urgent_old & urgent_older[p]) == 4'b0000;
   end
 
-  assign start = started_last ? 4'b0000
-               : (class_urgent_old != 4'b0000) ? urgent_first
+  // Only first-class acknowledgments may start in the cycle after another start
+  assign start = (class_urgent_old != 4'b0000) ? urgent_first
+               : started_last ? 4'b0000
                : pick_from(start_pool, start_pointer);
 
   for (genvar p = 0; p < 4; p++) begin : g_wait

@@ -250,6 +250,8 @@ module rmap_target
   logic [24:0]   issue_pages;
   logic          done_valid;
   logic [IW-1:0] done_entry;
+  logic          response_valid;
+  logic [IW-1:0] response_id;
   logic          done_write;
   logic          done_error;
   logic          bready_hold;
@@ -562,6 +564,8 @@ module rmap_target
     .done_write      (done_write),
     .done_error      (done_error),
     .event_axi_error (event_axi_error),
+    .response_valid  (response_valid),
+    .response_id     (response_id),
     .stg_read_valid  (stg_read_valid),
     .stg_read_line   (stg_read_line),
     .stg_read_data   (stg_read_data),
@@ -629,6 +633,8 @@ module rmap_target
     .done_entry          (done_entry),
     .done_write          (done_write),
     .done_error          (done_error),
+    .response_valid      (response_valid),
+    .response_id         (response_id),
     .ra_read_valid       (ra_read_valid),
     .ra_read_line        (ra_read_line),
     .ra_read_data        (ra_read_data),
