@@ -30,6 +30,13 @@ set balance_levels {
     leaf sky130_fd_sc_hd__clkbuf_1 0.18 0.10 3
 }
 
+# Balancing reads the sinks behind each of these trunk nets that much
+# earlier at ss. The estimate gives the south trunk twice its routed
+# capacitance and the spine 1.5 times, so the routes put the south tree
+# 0.59 ns under the estimate and the central tree 0.17 ns (run 48), and
+# the south tree became the 442 earliest sinks.
+set trunk_allowance {clk_south_head_net 0.40}
+
 # ------------------------------------------------------------------------------
 # Limits
 # ------------------------------------------------------------------------------

@@ -77,7 +77,11 @@ proc arrival {iterm} {
     set pin [sta::find_pin [$iterm getName]]
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $found clk slow]} { error "no clk arrival at [$iterm getName]" }
-    return [expr {[dict get $found clk slow] * 1e9}]
+    set value [expr {[dict get $found clk slow] * 1e9}]
+    if {[dict exists $::trunk_early [$iterm getName]]} {
+        set value [expr {$value - [dict get $::trunk_early [$iterm getName]]}]
+    }
+    return $value
 }
 
 # Clock nets and sinks one level below a clock net
@@ -167,6 +171,14 @@ proc delay_ahead {iterm master stages} {
         incr ::delay_count
     }
     $iterm connect $net
+}
+
+# Trunk allowances
+set trunk_early {}
+foreach {name allowance} $trunk_allowance {
+    set trunk [$block findNet $name]
+    if {$trunk eq "NULL"} { error "no trunk net $name" }
+    foreach sink [sinks_behind $trunk] { dict set trunk_early [$sink getName] $allowance }
 }
 
 # The target is the latest sink before any delay is added, since a unit
