@@ -423,8 +423,8 @@ commands reuse entries, and then the reply's contents checked.
 
 The models leave out the items below. The testbench covers them.
 
-- The sequencer's rate of one reply every two cycles, acknowledgments ahead
-  of read replies, and the six-cycle acknowledgment latency.
+- The sequencer's start rate and priority classes, and the six-cycle
+  acknowledgment latency.
 - A reply takes one step. The cycles between its start and its last word
   do not change the window.
 - At most one environment event occurs per cycle, so two completions, or a

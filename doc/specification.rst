@@ -213,7 +213,7 @@ last read beat, with an error flag for any response other than OKAY.
 
 The reply sequencer keeps one queue of entry indices per port, pushed at
 admission for every command that requests a reply. It starts at most one reply
-every two cycles (section 5.4). Its header builder removes the leading zero
+every two cycles, first-class acknowledgments excepted (section 5.4). Its header builder removes the leading zero
 bytes of the reply address and computes the header CRC. Each port's transmit
 funnel holds two lines and extracts four bytes a cycle at any byte offset,
 which also absorbs the variable header length, and computes the data CRC. The
@@ -228,7 +228,11 @@ read-ahead reader's slot of its cycle, because the header reaches the funnel
 over the bus that carries the lines. After a cycle in which a fetch has kept
 the reader from a line request, the next cycle goes to the line requests, so
 a port whose transmitter is held off cannot keep the shared read path from
-another port's reply.
+another port's reply. One fetch goes ahead of both rules: that of a head whose
+write response the AXI manager took at the edge before. It needs the port's
+funnel to be idle or ending as above, and since the block takes at most one
+write response every two cycles, it delays a line request by at most one
+cycle in two.
 
 The unread pages of a read that failed on AXI are freed through the same
 read path, one for each line grant, from a list that the funnel holds apart
@@ -405,9 +409,10 @@ not covered by the model checks.
 5.4 Sequencer and acknowledgment path
 -------------------------------------
 
-The sequencer starts at most one reply every two cycles. Among the ports
-whose head can start (section 5.3) and has its header in the funnel, it
-chooses in three classes of priority:
+The sequencer starts at most one reply every two cycles, but a first-class
+acknowledgment can also start in the cycle after another start. Among the
+ports whose head can start (section 5.3) and has its header in the funnel, or
+placed in it in the same cycle, it chooses in three classes of priority:
 
 1. first-class acknowledgments, the one with the earlier write response first,
 2. other write replies, round-robin,
@@ -435,12 +440,20 @@ Cycle  Stage
 4      first word in the transmit register
 =====  ===================================================
 
+The table holds when the header is already in the funnel at the response.
+When the port's previous reply ends close to the response, the header may
+still have to be fetched. That fetch is granted in cycle 1 from the response
+register, ahead of every other port, and the header is placed three cycles
+later, where the reply starts at once. The path then takes six cycles, the
+bound itself.
+
 ``axi_bready`` is low in the cycle after every write response handshake, so
-first-class acknowledgments arrive no faster than the sequencer starts them. A
-read reply that has just started delays one by at most one cycle, which leaves
-one cycle of margin. The AXI manager also holds ``axi_bready`` low while any
-of the replies below waits, so that responses arriving at the heads of other
-ports cannot starve it:
+first-class acknowledgments arrive at most one every two cycles. With its
+header in place, a first-class acknowledgment can wait one cycle for a start
+in the cycle before and one for an earlier first-class acknowledgment, which
+keeps it within the bound. When its header has to be fetched, neither of them
+delays it, and no fetch of another port does. The AXI manager also holds ``axi_bready`` low while any of the replies below waits,
+so that responses arriving at the heads of other ports cannot starve it:
 
 * a ready second-class acknowledgment,
 * a second-class acknowledgment whose response has arrived, standing at an
