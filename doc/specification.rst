@@ -861,13 +861,13 @@ AND of ``reserve_armed`` and a compare of the registered read-ahead free count
 with four. Its path therefore starts at flops early in the cycle, and nothing
 from that cycle's release or allocation enters it.
 
-The flow's synthesis script on the patched RTL gives 77,369 cells and 14,158
-flops, against 77,383 and 14,156 on the base RTL (``make eco-synth`` at
-commit d3231b5 with three threads, and run 47's synthesis with eight). The flops differ by the two new
-ones, while the cells come out 14 fewer, because the flat mapping changes
-cell choices across the design. The added logic alone, cut at the base nets
-that it joins and mapped by the same script, is 42 gates and
-the two flops. A resynthesized netlist is therefore not the ECO netlist. The
+The flow's synthesis script on the patched RTL gives 76,800 cells and 14,158
+flops, against 77,521 and 14,156 on the base RTL (``make eco-synth`` at
+commit 702f21f with three threads, and run 50's synthesis with eight). The
+flops differ by the two new ones, while the cells come out 721 fewer, because
+the flat mapping changes cell choices across the design. The added logic
+alone, cut at the base nets that it joins and mapped by the same script, is
+42 gates and the two flops. A resynthesized netlist is therefore not the ECO netlist. The
 ECO copies the new logic into the frozen database at the nets where it joins,
 and the budget of 250 added or moved cells counts that patch. Only registers
 keep their names in the netlist, and the read-ahead claim's flops
