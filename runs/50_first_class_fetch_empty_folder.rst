@@ -1,0 +1,86 @@
+==========================================================
+50 First-class fetch and south-trunk allowance, empty folder
+==========================================================
+
+``make place`` at commit 08b4028 and then ``make gds feed-points`` at
+5e03825, eight threads, in a clone whose build folder began empty (started
+at 03:17). The RTL is main's: the header fetch of a head whose write
+response was just taken goes ahead of the other ports and of the line turn,
+and a first-class acknowledgment may start in the cycle after another
+start. The flow adds one change to the tree stage, described below.
+
+Tree stage: the south trunk
+---------------------------
+
+On run 48's routed layout the clock check missed skew at ss (0.801 ns
+against 0.7 ns). The latency at ss fell into two groups. The 442 sinks of
+the south tree spanned 2.848 to 3.060 ns and every other sink 3.168 to
+3.650 ns. At the tree stage the south tree had looked level with the
+centre, because the estimate gave its two trunk nets about twice their
+routed capacitance::
+
+   net                  estimate   sign-off SPEF
+   clk_south_head_net   0.297 pF   0.159 pF
+   clk_south_r1_net     0.319 pF   0.164 pF
+   clk_spine_r1_net     0.376 pF   0.249 pF
+
+Sign-off minus estimate per branch was -0.591 ns for the south tree and
+-0.12 to -0.23 ns for the central branches, so balancing added no trunk
+delay to the south tree. A scratch trial on run 48's routed database with
+sign-off's parasitics slowed ``clk_south_r1`` by an instance derate in
+place of a balance delay::
+
+   added delay at ss   skew     setup at ss   hold at ss
+   none                0.801    +0.421        +0.240
+   0.30 ns             0.501    +0.421        +0.360
+   0.40 ns             0.481    +0.421        +0.255
+   0.50 ns             0.481    +0.421        +0.150
+
+At ff the matching delay brought worst hold from +0.051 ns to +0.019 ns,
+which the hold repairs of a full run have to take up. The balancing stage
+now reads the sinks behind ``clk_south_head_net`` 0.40 ns earlier (commit
+5e03825). The raw estimate of the tree stage therefore reads the south tree
+about 0.4 ns late::
+
+   clock  corner  sinks     min_ns     max_ns    mean_ns    skew_ns
+   clk    slow    14086      3.143      4.219      3.593      1.076
+
+The 0.40 ns is measured on this floorplan. It has to be measured again if
+the south tree's trunk moves far.
+
+Stages
+------
+
+The flow's synthesis gave 77,521 cells and 14,156 flops (run 47: 77,383).
+Placement read -0.34 ns at ss on the header CRC path into
+``u_reply.place_header[5]`` (run 47: -0.18 ns). The tree stage's repair
+ended at -0.003 ns, its hold repair at +0.056 ns, and after legalization the
+stage read -0.15 ns (run 47: -0.29 ns). Global routing ended with no
+overflow (31.00% of 3,017,346 resources used), 11 antenna nets and::
+
+   worst slack max -0.07
+   worst slack min 0.04
+   tns max -0.13
+
+Detailed routing converged in 100 minutes (99,913 violations after the
+first iteration, 0 after the last). On the routed layout, by the flow's
+extraction, the repair round began with::
+
+   routed slow    setup   0.193 ns  hold   0.408 ns  slew   0  cap   0
+   routed typical setup   3.208 ns  hold   0.144 ns  slew   0  cap   0
+   routed fast    setup   4.145 ns  hold   0.061 ns  slew   0  cap   0
+
+The project's clock check on the routed database, with the flow's own
+extraction (not sign-off's parasitics, so the absolute latencies are not
+comparable with sign-off's), at ss in the func mode::
+
+   run    min_ns   max_ns   mean_ns   skew_ns
+   48     1.386    2.331    1.919     0.945
+   50     1.535    2.308    1.963     0.774
+
+The earliest sinks moved 0.15 ns later. Whether sign-off's parasitics put
+the skew under 0.7 ns is not known until the whole sign-off run.
+
+Not run or not ended when this record was written: the repair and hold
+rounds, the final stage, the GDS, the whole sign-off run, the own checks
+and the ECO revision's layout.

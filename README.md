@@ -22,7 +22,7 @@ pins on the east edge. The grey lines are the met5 supply straps.
 | Release | Commit that rebuilds it | Contents | Status |
 |---|---|---|---|
 | 1.0 | fa8af5d | base revision (run 28) and ECO revision (run 29) | both signed off; `make signoff` from a clean checkout (run 30) |
-| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps every unchanged wire, repaired reply sequencer and transmit funnel, complete views | not signed off: the present RTL (40ad60b) has the base's final layout (run 48, flow at c9b0bf9), whose whole sign-off run passes and whose clock check fails at ss, and the ECO layout of run 49 without a sign-off verdict; before the repair the base (run 34) was signed off at d214069 and rebuilt from an empty build folder at c6a025d (run 39) |
+| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps every unchanged wire, repaired reply sequencer and transmit funnel, complete views | not signed off: the present RTL (08b4028) is laid out by run 50 from an empty build folder, and neither revision of it has a whole sign-off run yet (Open items) |
 
 To rebuild release 1.0, check out fa8af5d and run `make signoff` there. Its
 figures are the ones in the tables below.
@@ -31,26 +31,21 @@ figures are the ones in the tables below.
 power grid (Tanigawa-RMAP Floorplan, section 5), a new clock tree (section
 6.1), an ECO that keeps every unchanged wire, and a repair of the reply
 sequencer and the transmit funnel (Tanigawa-RMAP Specification, sections
-3.4 and 5.4). The repair changes the base RTL (last at commit 40ad60b). The base
-revision of the present RTL has a final database and GDS by the flow of
-c9b0bf9 (run 48: setup +0.421 ns at ss and hold +0.051 ns at ff by the
-flow's extraction, no slew pin, no antenna net), and its whole sign-off run
-ended in `SIGNOFF PASS rmap_target: 30 passed` (run 48, with `--record`);
-of the own checks, the clock check misses skew at ss (0.801 ns against
-0.7 ns) and the others pass. The ECO revision laid on that base
-(run 49) passes its own checks (78 cells added, every other wire kept),
-with no whole sign-off verdict yet; signoff/pending lists each open item. The bench passes
-every run on the present RTL, with the directed cases of the repair. Before
-the repair, run 34 (flow at c6a025d) built the base to GDS and its whole
-sign-off run ended in `SIGNOFF PASS rmap_target: 31 passed` at d214069, and
-run 39 rebuilt it from an empty build folder with the same SHA-256 at every
-stage (`SIGNOFF PASS rmap_target: 30 passed`, the lock not applicable
-outside the project's workspace). The ECO on that base was last run with the
-present layout code in run 43 (every unchanged wire kept); its whole
-sign-off outcome was lost with the machine, and the last known whole ECO run
-(run 42) failed only `record`. The ECO's layout scripts and patches are
-those that main's `make signoff` runs; none is set aside. The table of open
-items at the end gives each figure.
+3.4 and 5.4). The RTL last changed at commit 08b4028, where the header fetch
+of a head whose write response was just taken goes ahead of the other ports,
+and a first-class acknowledgment may start in the cycle after another start.
+The bench passes every run on it, and sign-off's function checks pass on
+both revisions. Run 50 lays out the base of this RTL from an empty build folder with the flow
+of 5e03825, which also corrects the tree stage's balance of the south tree.
+It routed with no violation (setup +0.193 ns at ss, hold +0.061 ns at ff by
+the flow's extraction) and was in its repair round when this was written.
+Layouts of earlier RTL are superseded: run 48
+(RTL of 40ad60b) passed its whole sign-off and missed clock skew at ss
+(0.801 ns against 0.7 ns), and before the repair the base of run 34 was
+signed off at d214069 and rebuilt from an empty build folder at c6a025d
+(run 39). The ECO's layout scripts and patches are those that main's `make
+signoff` runs, and none is set aside. signoff/pending and the table of open
+items at the end give each open item with its figure.
 
 **Release 1.0: both revisions signed off.** Run 28 (the RTL of run
 15, flow at commit be684c9) went through `make signoff` from the cached
@@ -99,7 +94,7 @@ database.
 | Core clock setup at ss_100C_1v60, func | WNS >= 0 at 13.333 ns | +0.095 ns at ss, `u_window.state[10]` to the enable of `u_window.gen_entry[9].u_payload_gate.u_gate`; tt +3.42 ns, ff +4.29 ns; shift met at every corner (run 26: +0.134 ns) | 28, be684c9 |
 | Hold, func and shift | WNS >= 0 | +0.031 ns at worst (ff, from the port `sf2_tx_ready`), +0.098 ns at tt, +0.340 ns at ss, after the hold round's buffers (run 26: +0.028 ns) | 28, be684c9 |
 | Clock insertion delay at ss | <= 3.8 ns | 3.790 ns at `u_window.entry_pages[98]`, on sign-off's parasitics, met by 10 ps; tt 2.125 ns, ff 1.393 ns (run 26: 3.837 ns) | 28, be684c9 |
-| Clock skew at ss, tt, ff | <= 0.7 ns, SRAM clock pins included | release 1.0: 0.478 ns at ss, 0.287 ns at tt, 0.181 ns at ff by the rising edge on sign-off's parasitics, met (run 26: 0.525 ns at ss); present RTL: 0.801 ns at ss, missed, 0.423 ns at tt (run 48) | 28, be684c9; 48, c9b0bf9 |
+| Clock skew at ss, tt, ff | <= 0.7 ns, SRAM clock pins included | 0.478 ns at ss, 0.287 ns at tt, 0.181 ns at ff by the rising edge on sign-off's parasitics, met (run 26: 0.525 ns at ss) | 28, be684c9 |
 | Clock-pin slew at tt | <= 150 ps | 124 ps at worst (`range_base[243]`), met (run 14: 451 ps, 600 pins over) | 28, be684c9 |
 | Global route overflow | 0 | 0 | 18, 9a5a1d8 |
 | Detailed route | no violation | none after the router (65 min at 8 threads, run 20, on run 18's global routes), the repair round (81 min, run 24) and the hold round (34 min); sign-off's routing check passes, and no connected net is left without a wire | 28, be684c9 |
@@ -226,23 +221,21 @@ signoff` and `make release` run them one after the other.
 ## Open items
 
 Release 1.0 is closed: both revisions are signed off (runs 28, 29 and 30,
-above). Release 1.1 is open. What main holds toward it, and what is still
-open, is listed below with the run that gave each figure.
+above). Release 1.1 is open. The table gives the present state of each item
+toward it, with the run or commit that gave each figure.
 
 | Item | State on main | Figures |
 |---|---|---|
-| Power grid derived from the currents, supply pins at the die edge | laid by the flow (Tanigawa-RMAP Floorplan, section 5); met5 4.8 um straps reach the west and east edges; LEF read back with the supply pins required at both edges | run 31 at global route: no overflow, 3,017,872 routing resources against 2,813,305, met4 tracks free at each row 325 of 350 against 289; run 34: `views_check_lef` 150 of 225 shapes of each supply at the west and east edges |
-| Current density | `make check-current` on sign-off's current files, in `make signoff-base`, and `make check-current-faults` | run 34's final layout: passes, worst via4 cut 0.606 of the limit (0.836 fed from the west only); release 1.0's layout (run 28) fails at 1.34 |
-| Static drop from the west ends and from both ends | `signoff/rmap_target_west.toml` beside the base configuration | run 34, sign-off's `ir`: 0.247% both ends, 0.672% west only (run 28: 0.44% and 1.36%) |
-| Clock tree | each node at its parent held inside its sinks' box (Floorplan, section 6.1); the repair, hold and antenna rounds hold the trunks; the clock passes on the routed layout are removed (section 6.4) | run 34, clock check on sign-off's parasitics: latest sink 3.598 ns at ss (aim 3.70 ns, limit 3.8 ns; release 1.0: 3.790 ns), skew 0.656 ns; the tree stage read 3.811 ns, 0.213 ns above sign-off, so the 30 ps agreement is open: the tree still balances on global routes |
-| ECO that keeps the frozen wires | the reserve is formed from the registered free count and a flop holding the enable of the cycle before; every unchanged base wire is held in the ECO's routes, and the wires of nets that end with their base pins are detached around the incremental global route; `eco_compare` fails on any unchanged net with other wires | run 41 (ECO RTL patch of 428d9f5 on run 34's base): sign-off antenna passes, setup +0.153 ns at ss (`--only antenna,slack`), 5 unchanged nets with other wires; run 42 (layout code of 428d9f5): the same 5 nets, whole ECO sign-off 31 passed and `record` failed; run 43 (present layout code, a832afd): `eco_compare` passes (85,947 of 85,947 and 3,183 of 3,183), whole sign-off outcome lost with the machine; run 49 (present code on run 48's base, c9b0bf9): 78 cells added, `eco_compare` passes (3,124 of 3,124 clock nets and 86,970 of 86,970 other nets keep their wires), scan shift, four-state and utilization checks pass, setup +0.407 ns at ss by the flow; its whole sign-off has no verdict yet (signoff/pending) |
-| Reply sequencer and funnel repair | an acknowledgment is first class when its port is empty (funnel idle, no word at `sf<n>_tx`) in the cycle after its response handshake; first-class acknowledgments start in response order; `axi_bready` is held while a second-class acknowledgment waits for its header, registered without the start pick; an ending funnel with a stalled transmitter does not fetch, and a line request goes first after a fetch has kept it out (f840898); a failed read's unread pages are freed from the funnel's own list after it goes idle (40ad60b) | bench at d3231b5 with the directed cases: every run passes, acknowledgment latency at most 5 ready cycles in every run, workload 982 and 985 words per 1,000 cycles; on the RTL before the repair the two directed cases fail (7 ready cycles; port 3's reply stopped after 3 of 5 words), and the failed-read case gives 20 ready cycles on the RTL of 5bc2977 (4 at 40ad60b); sign-off's function checks at d3231b5 pass (`make signoff-function`: coverage 99.87% of lines and 99.56% of branches, mutants 27 of 30 and 20 of 20 caught, survivors 25, 28, 29); CI passed from a clean clone with an empty HOME at a071ac0 in 987 s and at eb823d2 in 1,496 s (later commits change records, README and signoff/pending only); run 45 stopped at the tree stage (bready_hold -1.27 ns), run 46 reached global route at -0.10 ns with no overflow and was stopped for the funnel change; run 47 (40ad60b, from an empty build folder) routed clean (setup +0.419 ns at ss, hold +0.051 ns at ff by the flow's extraction, 200 antenna nets) and stopped in the repair round's detailed route on DRT-0053; run 48 took it on with the flow of c9b0bf9 (the repair round skips a route that would change nothing; the hold round sizes up drivers over a slew limit) to a final database and GDS: setup +0.421 ns at ss, hold +0.051 ns at ff by the flow's extraction, slew 0, 0 antenna nets; its whole sign-off run ends in `SIGNOFF PASS rmap_target: 30 passed` (with `--record`, runs/signoff.csv renewed), scan shift, four-state, floorplan and current checks pass, the clock check fails at ss (skew 0.801 ns against 0.7 ns), and the ECO revision laid on it (run 49) passes its own checks with no whole sign-off verdict yet (signoff/pending) |
-| Hand-off views | shift-mode Liberty, netlist with supply connections, LEF read back with edge supply pins required | run 34: PASS 15 views; the ECO's views not built on main's layout |
-| Documents | Floorplan tables generated from the final database, clock figures defined (Integration Notes, section 2) | Floorplan tables regenerated from run 34; the Integration Notes give run 34's clock arrivals, transitions, views' arrivals, input loads, drops and supply pins (commit a756051); the release note 1.1 is not written |
-| Base layout of main | `make signoff-base` from run 31's detailed route (run 34); the hold round's retry mended its DRT-1231 stop inside make | 30 checks passed, `record` failed against release 1.0's figures and was renewed (d214069); the second whole run at d214069 ends in `SIGNOFF PASS rmap_target: 31 passed` (DRC 2,328 s); CI passed from a clean clone with an empty HOME at 7185255 in 635 s, at fd1c88e in 832 s, at dc90b73 in 595 s and at b43a402 in 538 s; run 39 rebuilt it from an empty build folder at c6a025d in 12,023 s with the same SHA-256 at every stage (`SIGNOFF PASS rmap_target: 30 passed`); present RTL: run 48 (run 47's routes taken on by the flow of c9b0bf9) ends its whole sign-off in `SIGNOFF PASS rmap_target: 30 passed` with `--record` (base rows of runs/signoff.csv renewed), and its clock check misses skew at ss (0.801 ns against 0.7 ns; signoff/pending) |
-| Release 1.1 | not built | needs the ECO revision laid out on the present base (the base is run 48's layout) and signed off by `make signoff` from an empty build folder (signoff/pending), the tree-stage agreement (or its best figure after three attempts; attempts so far: one, direct paths; run 44 traces the 0.213 ns gap), `signoff run --release` on both and the release note |
+| Reply sequencer and funnel repair | an acknowledgment is first class when its port is empty in the cycle after its response handshake, and first-class acknowledgments start in response order; the fetch of a head whose write response was just taken goes ahead of the other ports and of the line turn, and a first-class acknowledgment may start in the cycle after another start (08b4028); `axi_bready` is held while a second-class acknowledgment waits; a failed read's pages are freed from the funnel's own list | bench at 702f21f: all twelve runs pass, the ack_latency run's case of three acknowledgments ending together gives 6 ready cycles (7 on the RTL of 245ee75), every other run at most 5, workload 982 and 985 words per 1,000 cycles; `make signoff-function` at 702f21f: coverage 99.87% of lines and 99.56% of branches, mutants pass with survivors 25, 28 and 29; `make eco-bench` and `make eco-signoff-function` at 702f21f: 16 of 16 runs, mutants pass with the same survivors; CI passed from a clean clone with an empty HOME at 1f76fc1 in 1,168 s |
+| Base layout of the present RTL | run 50 from an empty build folder (RTL of 08b4028, flow of 5e03825) | placement -0.34 ns at ss, tree stage -0.15 ns, global route -0.07 ns with no overflow, detailed route 0 violations in 100 min, routed +0.193 ns setup at ss and +0.061 ns hold at ff by the flow's extraction; the repair and hold rounds, the final stage, the GDS, the whole sign-off run and the own checks had not ended when this was written |
+| Clock skew at ss | the tree stage's balancing reads the sinks behind the south trunk 0.40 ns earlier, since its estimate gives that trunk about twice its routed capacitance (5e03825) | run 48 (before the change): 0.801 ns at ss against 0.7 ns, the south tree's 442 sinks 0.42 ns early; on run 48's routed layout the same delay added by a derate gives 0.481 ns; run 50's routes on the flow's own extraction: 0.774 ns at ss (run 48's routes on the same extraction: 0.945 ns); not measured on sign-off's parasitics |
+| ECO revision of the present RTL | the committed ECO code and patches, laid on the base's final database by `make eco` | not laid out on the present RTL; on run 48's base (run 49) it added 78 cells and kept every other wire, with no whole sign-off verdict |
+| Power grid, current density, static drop | laid by the flow (Floorplan, section 5); `make check-current` in `make signoff-base` | last measured on run 48 (current check passes) and run 34 (static drop 0.247% from both ends, 0.672% from the west only); not measured on the present RTL's layout |
+| Hand-off views | `make views` and `make views-eco` | built on run 34's layout (PASS 15 views); not built on the present RTL's layout |
+| Documents | Floorplan tables and Integration Notes figures generated from the final database | from run 34's layout; the release note of 1.1 is not written |
+| Release 1.1 | not built | needs both revisions of the present RTL signed off by `make signoff` from an empty build folder, `signoff run --release` on both, the views and the release note; the tree-stage agreement of 30 ps (run 44 traces a 0.213 ns gap) is open |
 
-Left weak or not run in the bench of main (d3231b5):
+Left weak or not run in the bench of main (702f21f):
 
 - Acknowledgments whose AXI burst equals another command's cannot be tied
   to their response from the ports, so the latency bound is not measured
@@ -251,9 +244,16 @@ Left weak or not run in the bench of main (d3231b5):
   backpressure run) needs six short reads on port 3, and the stall of the
   RTL before the repair depended on the phase of the held ports' repeated
   header fetches; an unrelated change ahead of it in the run could hide
-  such a stall. The first-class acknowledgment case of the ack_latency run
+  such a stall. The first-class acknowledgment case among ending reads
   takes a 25-word reply as 26 cycles from its release, and fails as not
   arranged if that changes.
+- The case of three acknowledgments ending together (ack_latency run) is
+  one arrangement, three ports with three-word acknowledgments. It presents
+  the first acknowledgments one port at a time, so that the fetch rotation
+  puts port 3 last, and on the repaired RTL it meets the bound exactly (6
+  ready cycles). That no arrangement of other ports can delay a first-class
+  acknowledgment further rests on the reasoning of the Specification,
+  section 5.4, not on a proof or a random run aimed at it.
 - The case of a second-class acknowledgment waiting for its header (the
   backpressure run) reaches entries 1 to 8 only, and relies on a header
   fetched early being dropped at a busy funnel, which the Specification
