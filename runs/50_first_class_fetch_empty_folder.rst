@@ -70,16 +70,32 @@ extraction, the repair round began with::
    routed typical setup   3.208 ns  hold   0.144 ns  slew   0  cap   0
    routed fast    setup   4.145 ns  hold   0.061 ns  slew   0  cap   0
 
-The project's clock check on the routed database, with the flow's own
-extraction (not sign-off's parasitics, so the absolute latencies are not
-comparable with sign-off's), at ss in the func mode::
+The project's clock check on the routed database, run without sign-off's
+parasitics, extracts with the kit's pattern rules, whose latencies are far
+below sign-off's and agree with them poorly sink by sink. At ss in the func
+mode it read::
 
    run    min_ns   max_ns   mean_ns   skew_ns
    48     1.386    2.331    1.919     0.945
    50     1.535    2.308    1.963     0.774
 
-The earliest sinks moved 0.15 ns later. Whether sign-off's parasitics put
-the skew under 0.7 ns is not known until the whole sign-off run.
+Run 48's sign-off figure was 0.801 ns, so these are no estimate of it. The
+flow's own SPEF of run 48's final stage equals sign-off's at ss and tt. A
+scratch script therefore took run 50's routed SPEF at ss and tt (written at
+the end of the route stage) and added, per branch, the shift that run 48 showed
+between its routed SPEF and sign-off's (central +0.002 ns, gates +0.003 ns,
+south -0.055 ns, the last from two antenna diodes on ``clk_south_r1_net``).
+On run 48 the same method gives 0.792 ns against the true 0.801 ns. For run
+50 it predicts::
+
+   corner  earliest_ns  latest_ns  skew_ns
+   ss      3.242        3.619      0.377
+   tt      1.810        1.987      0.177
+
+The south tree now spans 3.267 to 3.488 ns at ss, level with the centre
+(3.242 to 3.547 ns), where run 48's came 0.32 ns early. This is a
+prediction, not a measurement. The repair round can still add diodes to
+other clock nets.
 
 Not run or not ended when this record was written: the repair and hold
 rounds, the final stage, the GDS, the whole sign-off run, the own checks
