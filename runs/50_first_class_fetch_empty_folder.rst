@@ -97,6 +97,25 @@ The south tree now spans 3.267 to 3.488 ns at ss, level with the centre
 prediction, not a measurement. The repair round can still add diodes to
 other clock nets.
 
-Not run or not ended when this record was written: the repair and hold
-rounds, the final stage, the GDS, the whole sign-off run, the own checks
-and the ECO revision's layout.
+Repair round
+------------
+
+The repair round resized one instance, and its first detailed route stopped
+on a pin without access::
+
+   [ERROR DRT-1231] Pin read_ahead_held\[2\]$_DFF_PN0_/RESET_B does not have access point
+   5_2_route_repair: run 1 stopped on DRT-1231, 1 nets listed in build/rmap_target/5_2_route_repair.odb.access_nets, running again
+
+flow/run_again.sh ran the stage again with that net's wires removed, as it
+is meant to. The second run's antenna rounds ended clean::
+
+   antennas: 193 nets after the route
+   antennas: round 1 added 293 diodes and 13 SRAM pin buffers, left 21 of 193 nets
+   antennas: round 2 added 38 diodes and 0 SRAM pin buffers, left 4 of 21 nets
+   antennas: round 3 added 4 diodes and 0 SRAM pin buffers, left 1 of 4 nets
+   antennas: round 4 added 1 diodes and 0 SRAM pin buffers, left 0 of 1 nets
+
+Not run or not ended when this record was written: the repair round's
+final timing, the hold round, the final stage, the GDS, the whole sign-off
+run, the own checks and the ECO revision's layout. No layout picture of
+this run is committed yet.
