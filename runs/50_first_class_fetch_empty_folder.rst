@@ -115,7 +115,50 @@ is meant to. The second run's antenna rounds ended clean::
    antennas: round 3 added 4 diodes and 0 SRAM pin buffers, left 1 of 4 nets
    antennas: round 4 added 1 diodes and 0 SRAM pin buffers, left 0 of 1 nets
 
-Not run or not ended when this record was written: the repair round's
-final timing, the hold round, the final stage, the GDS, the whole sign-off
-run, the own checks and the ECO revision's layout. No layout picture of
-this run is committed yet.
+The round ended in 92 minutes with::
+
+   after slow    setup   0.208 ns  hold   0.384 ns  slew   0  cap   0
+   after typical setup   3.217 ns  hold   0.135 ns  slew   0  cap   0
+   after fast    setup   4.151 ns  hold   0.058 ns  slew   0  cap   0
+
+Hold round, final stage and GDS
+-------------------------------
+
+The hold round found no driver over a slew or capacitance limit, added no
+cell and routed no net again (19 min). The final stage and the GDS ended at
+09:14, about six hours after the start::
+
+   final slow    setup   0.208 ns  hold   0.384 ns  slew   0  cap   0
+   final typical setup   3.217 ns  hold   0.135 ns  slew   0  cap   0
+   final fast    setup   4.151 ns  hold   0.058 ns  slew   0  cap   0
+
+The project's clock check on the final database, in the func mode, with the
+flow's own SPEF of each corner (on run 48 the flow's final SPEF at ss and tt
+equalled sign-off's apart from its date line), passed at every corner::
+
+   corner  min_ns   max_ns   skew_ns   latest
+   ss      3.242    3.615    0.373     u_window.entry_instruction[53]
+   tt      1.812    1.989    0.177     ra_write_data[92]
+   ff      1.183    1.318    0.135     ra_write_data[92]
+
+The prediction from the routes was 0.377 ns at ss. Against run 48 the
+skew at ss fell from 0.801 ns to 0.373 ns, and the latest sink from 3.650 ns
+to 3.615 ns (limit 3.8 ns). The picture shows the final layout
+(``img/50_final.png``).
+
+==============================  ===========  ===========
+Figure                          Run 48       Run 50
+==============================  ===========  ===========
+Setup at global route, ss       -0.12 ns     -0.07 ns
+Setup at ss after routing       +0.419 ns    +0.193 ns
+Setup at ss, final              +0.421 ns    +0.208 ns
+Hold at ff, final               +0.051 ns    +0.058 ns
+Antenna nets, final             0            0
+Clock skew at ss                0.801 ns     0.373 ns
+Latest clock sink at ss         3.650 ns     3.615 ns
+==============================  ===========  ===========
+
+Run 48's setup and hold are the flow's and its clock figures sign-off's.
+Run 50's are all the flow's. Not run or not ended when this record was
+written: the whole sign-off run, the own checks on sign-off's parasitics
+(the clock check in the shift mode included) and the ECO revision's layout.
