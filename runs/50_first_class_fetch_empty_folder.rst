@@ -159,6 +159,15 @@ Latest clock sink at ss         3.650 ns     3.615 ns
 ==============================  ===========  ===========
 
 Run 48's setup and hold are the flow's and its clock figures sign-off's.
-Run 50's are all the flow's. Not run or not ended when this record was
-written: the whole sign-off run, the own checks on sign-off's parasitics
+Run 50's are all the flow's.
+
+While the whole sign-off run went on, ``make -k scan-sim xcheck-final
+check-utilization`` on the final database passed::
+
+   scan_sim: PASSED 8 chains, 14156 flops
+   XCHECK PASS
+   check_floorplan: pass utilization            cells and SRAMs cover 51.7% of the core, at most 70%
+   check_floorplan: PASSED on build/rmap_target/6_final.odb
+
+Not run or not ended when this record was written: the whole sign-off run, the own checks on sign-off's parasitics
 (the clock check in the shift mode included) and the ECO revision's layout.
