@@ -169,5 +169,20 @@ check-utilization`` on the final database passed::
    check_floorplan: pass utilization            cells and SRAMs cover 51.7% of the core, at most 70%
    check_floorplan: PASSED on build/rmap_target/6_final.odb
 
-Not run or not ended when this record was written: the whole sign-off run, the own checks on sign-off's parasitics
-(the clock check in the shift mode included) and the ECO revision's layout.
+The whole sign-off run, started with ``--record`` at 09:24, had passed
+every check that had ended by 10:30, slack, corners, power, ir, routing and
+LVS included, and was in DRC. With its parasitics, ``make -k check-clock
+check-current`` passed::
+
+   check_clock: ss_100C_1v60 func clk  14086  16  3.242  3.615  3.396  0.373  u_window.entry_instruction[53]$_DFF_P_/CLK
+   check_clock: ss_100C_1v60 shift clk 14086  16  3.242  3.615  3.396  0.373  u_window.entry_instruction[53]$_DFF_P_/CLK
+   check_clock: tt_025C_1v80 func clk  14086  16  1.812  1.989  1.896  0.177  ra_write_data[92]$_DFFE_PP_/CLK
+   check_clock: ff_n40C_1v95 func clk  14086  16  1.183  1.318  1.246  0.135  ra_write_data[92]$_DFFE_PP_/CLK
+   check_current: PASS
+
+The clock check passes at every corner and in both modes on sign-off's
+parasitics (skew 0.373 ns at ss against 0.7 ns).
+
+Not run or not ended when this record was written: the end of the whole sign-off run (DRC and the checks after it, record
+included, so runs/signoff.csv keeps run 48's base rows) and the ECO
+revision's layout, which ``make eco ECO_NUM_THREADS=4`` had begun at 09:24.

@@ -39,8 +39,9 @@ both revisions. Run 50 lays out the base of this RTL from an empty build folder 
 of 5e03825, which also corrects the tree stage's balance of the south tree.
 It reached a final database and GDS with setup +0.208 ns at ss and hold
 +0.058 ns at ff by the flow's extraction, no slew pin and no antenna net,
-and its clock skew at ss fell to 0.373 ns on the flow's SPEF. Its whole
-sign-off run had not ended when this was written.
+and its clock skew at ss fell to 0.373 ns on sign-off's parasitics. Its
+whole sign-off run had passed every check that had ended, LVS included,
+and was in DRC when this was written.
 Layouts of earlier RTL are superseded: run 48
 (RTL of 40ad60b) passed its whole sign-off and missed clock skew at ss
 (0.801 ns against 0.7 ns), and before the repair the base of run 34 was
@@ -229,8 +230,8 @@ toward it, with the run or commit that gave each figure.
 | Item | State on main | Figures |
 |---|---|---|
 | Reply sequencer and funnel repair | an acknowledgment is first class when its port is empty in the cycle after its response handshake, and first-class acknowledgments start in response order; the fetch of a head whose write response was just taken goes ahead of the other ports and of the line turn, and a first-class acknowledgment may start in the cycle after another start (08b4028); `axi_bready` is held while a second-class acknowledgment waits; a failed read's pages are freed from the funnel's own list | bench at 702f21f: all twelve runs pass, the ack_latency run's case of three acknowledgments ending together gives 6 ready cycles (7 on the RTL of 245ee75), every other run at most 5, workload 982 and 985 words per 1,000 cycles; `make signoff-function` at 702f21f: coverage 99.87% of lines and 99.56% of branches, mutants pass with survivors 25, 28 and 29; `make eco-bench` and `make eco-signoff-function` at 702f21f: 16 of 16 runs, mutants pass with the same survivors; CI passed from a clean clone with an empty HOME at 1f76fc1 in 1,168 s |
-| Base layout of the present RTL | run 50 from an empty build folder (RTL of 08b4028, flow of 5e03825) | placement -0.34 ns at ss, tree stage -0.15 ns, global route -0.07 ns with no overflow, detailed route 0 violations in 100 min; repair round run again once on DRT-1231 by flow/run_again.sh, antenna rounds 193 to 0 nets; final database and GDS: setup +0.208 ns at ss, hold +0.058 ns at ff by the flow's extraction, slew 0, no antenna net; scan shift (14,156 flops on 8 chains), four-state and floorplan checks pass (cells and SRAMs 51.7% of the core); the whole sign-off run and the checks on sign-off's parasitics had not ended when this was written |
-| Clock skew at ss | the tree stage's balancing reads the sinks behind the south trunk 0.40 ns earlier, since its estimate gives that trunk about twice its routed capacitance (5e03825) | run 48 (before the change): 0.801 ns at ss against 0.7 ns, the south tree's 442 sinks 0.42 ns early; on run 48's routed layout the same delay added by a derate gives 0.481 ns; run 50's final database, the project's clock check in the func mode on the flow's SPEF: skew 0.373 ns at ss, 0.177 ns at tt, 0.135 ns at ff, latest sink 3.615 ns at ss (limit 3.8 ns), passed at every corner; the check on sign-off's parasitics in both modes not yet run |
+| Base layout of the present RTL | run 50 from an empty build folder (RTL of 08b4028, flow of 5e03825) | placement -0.34 ns at ss, tree stage -0.15 ns, global route -0.07 ns with no overflow, detailed route 0 violations in 100 min; repair round run again once on DRT-1231 by flow/run_again.sh, antenna rounds 193 to 0 nets; final database and GDS: setup +0.208 ns at ss, hold +0.058 ns at ff by the flow's extraction, slew 0, no antenna net; scan shift (14,156 flops on 8 chains), four-state, floorplan (cells and SRAMs 51.7% of the core), clock and current-density checks pass; the whole sign-off run had passed every check that had ended (slack, corners, power, ir, routing, LVS among them) and was in DRC when this was written |
+| Clock skew at ss | the tree stage's balancing reads the sinks behind the south trunk 0.40 ns earlier, since its estimate gives that trunk about twice its routed capacitance (5e03825) | run 48 (before the change): 0.801 ns at ss against 0.7 ns, the south tree's 442 sinks 0.42 ns early; on run 48's routed layout the same delay added by a derate gives 0.481 ns; run 50's final database on sign-off's parasitics: skew 0.373 ns at ss, 0.177 ns at tt, 0.135 ns at ff, latest sink 3.615 ns at ss (limit 3.8 ns), passed at every corner in both modes; the ECO revision's clock check not run on the present RTL |
 | ECO revision of the present RTL | the committed ECO code and patches, laid on the base's final database by `make eco` | not laid out on the present RTL; on run 48's base (run 49) it added 78 cells and kept every other wire, with no whole sign-off verdict |
 | Power grid, current density, static drop | laid by the flow (Floorplan, section 5); `make check-current` in `make signoff-base` | last measured on run 48 (current check passes) and run 34 (static drop 0.247% from both ends, 0.672% from the west only); not measured on the present RTL's layout |
 | Hand-off views | `make views` and `make views-eco` | built on run 34's layout (PASS 15 views); not built on the present RTL's layout |
