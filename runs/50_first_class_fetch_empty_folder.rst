@@ -169,9 +169,16 @@ check-utilization`` on the final database passed::
    check_floorplan: pass utilization            cells and SRAMs cover 51.7% of the core, at most 70%
    check_floorplan: PASSED on build/rmap_target/6_final.odb
 
-The whole sign-off run, started with ``--record`` at 09:24, had passed
-every check that had ended by 10:30, slack, corners, power, ir, routing and
-LVS included, and was in DRC. With its parasitics, ``make -k check-clock
+The whole sign-off run, started with ``--record`` at 09:24, ended in::
+
+   PASS  lvs          10 of 10 items passed, 2020 s
+   PASS  drc          3 of 3 items passed, 3919 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rmap_target: 30 passed; not applicable: frozen, levels, faults, record
+
+It gave setup +0.208 ns, hold +0.058 ns, static drop 0.247% on VPWR and
+0.247% on VGND, 945,474 um2 of cells and 6.66e6 um of wire, and renewed the
+base rows of runs/signoff.csv. With its parasitics, ``make -k check-clock
 check-current`` passed::
 
    check_clock: ss_100C_1v60 func clk  14086  16  3.242  3.615  3.396  0.373  u_window.entry_instruction[53]$_DFF_P_/CLK
@@ -183,6 +190,5 @@ check-current`` passed::
 The clock check passes at every corner and in both modes on sign-off's
 parasitics (skew 0.373 ns at ss against 0.7 ns).
 
-Not run or not ended when this record was written: the end of the whole sign-off run (DRC and the checks after it, record
-included, so runs/signoff.csv keeps run 48's base rows) and the ECO
-revision's layout, which ``make eco ECO_NUM_THREADS=4`` had begun at 09:24.
+The ECO revision laid on this base is run 51. ``make signoff`` in one make
+from an empty build folder has not run on this RTL.

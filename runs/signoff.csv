@@ -2,20 +2,20 @@ name,figure,value
 rmap_target,bench_ack_latency_cycles,4
 rmap_target,bench_rx_port_words_per_kcycle,982
 rmap_target,bench_tx_port_words_per_kcycle,985
-rmap_target,cell_area_um2,950590
+rmap_target,cell_area_um2,945474
 rmap_target,core_area_um2,6.23473e+06
 rmap_target,die_area_um2,6.36952e+06
 rmap_target,die_aspect_ratio,1.49841
 rmap_target,excepted_endpoints,328
 rmap_target,exceptions,15
-rmap_target,hold_slack_ns,0.051028
+rmap_target,hold_slack_ns,0.057898
 rmap_target,max_delays_ns,13.333
 rmap_target,period_ns,13.333
-rmap_target,power_mw,171.377
-rmap_target,setup_slack_ns,0.420791
-rmap_target,synth_cells,77375
+rmap_target,power_mw,171.789
+rmap_target,setup_slack_ns,0.208265
+rmap_target,synth_cells,77513
 rmap_target,timed_endpoints,61423
-rmap_target,wire_length_um,6.78284e+06
+rmap_target,wire_length_um,6.66254e+06
 rmap_target_eco,bench_ack_latency_cycles,4
 rmap_target_eco,bench_rx_port_words_per_kcycle,982
 rmap_target_eco,bench_tx_port_words_per_kcycle,989
