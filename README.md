@@ -263,6 +263,14 @@ Left weak or not run in the bench of main (702f21f):
   pages, three streams, the response at the failed reply's last word); it
   gives 4 ready cycles.
 
+Left weak in the layout of main (run 50):
+
+- The tree stage pads the south clock tree by a fixed 0.40 ns allowance,
+  measured on run 48, for an estimate that gives the south trunk about
+  twice its routed capacitance. The estimate itself is not mended, so the
+  allowance has to be measured again if the trunk moves far. On run 50 the
+  south tree's median lies about 0.05 ns later than the centre's.
+
 Left weak or not run in release 1.0:
 
 - The clock insertion delay at ss is met by 10 ps (3.790 ns, run 28), with
