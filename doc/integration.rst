@@ -2,14 +2,13 @@
 Tanigawa-RMAP Integration Notes
 ===============================
 
-**Status.** These notes describe the layout of release 1.1 as main builds
-it. Its clock arrival, pin loads, power and IR drop figures are of run 34,
-taken from its final database, from sign-off's run on it (the second whole
-run, at commit d214069, which ends ``SIGNOFF PASS rmap_target: 31 passed``)
-and from the hand-off views that ``make views`` wrote from it. Release 1.0
-(run 28) is given beside them where the figure changed. Pin positions are
-frozen with the outline. Figures marked *(est.)* rest on the SRAMs'
-typical-only timing view.
+**Status.** These notes describe the layout of release 1.1 as main builds it.
+Its clock arrival, pin loads, power and IR drop figures are of run 50, taken
+from its final database, from sign-off's whole run on it (at commit c784b9e,
+which ends ``SIGNOFF PASS rmap_target: 30 passed``) and from the hand-off
+views that ``make views`` wrote from it. Release 1.0 (run 28) is given beside
+them where the figure changed. Pin positions are frozen with the outline.
+Figures marked *(est.)* rest on the SRAMs' typical-only timing view.
 
 1 Block
 =======
@@ -34,7 +33,7 @@ Clock      Source                 Frequency            Pin centre (section 4)   
 =========  =====================  ===================  =============================  ===============
 ``clk``    chip clock generator   75 MHz, 25 MHz in    x = 36.11 um, y = 0, 36 um     10 fF
                                   shift                from the southwest corner
-``pclk``   APB clock of the chip  25 MHz, also in      x = 41.63 um, y = 0            181 to 189 fF
+``pclk``   APB clock of the chip  25 MHz, also in      x = 41.63 um, y = 0            137 to 152 fF
                                   shift
 =========  =====================  ===================  =============================  ===============
 
@@ -43,34 +42,34 @@ or SRAM clock pin, on sign-off's parasitics of the corner, with the pin driven
 by a ``sky130_fd_sc_hd__clkbuf_8`` as the SDC specifies. Each sink counts
 midway between its early and late arrival. Sign-off derates every cell and net
 of the clock tree by 0.95 on the early path and 1.05 on the late one, so the
-midpoint equals the arrival without derates (3.598 ns at the latest sink at ss
-either way, run 34). The limits of the block are 3.8 ns of insertion delay and
+midpoint equals the arrival without derates (3.615 ns at the latest sink at ss
+either way, run 50). The limits of the block are 3.8 ns of insertion delay and
 0.7 ns of skew at every corner, SRAM clock pins included. The figures are read
 by ``scripts/clock_stages.tcl`` and agree with the clock check of
 ``make signoff-base``.
 
-The figures of run 34 are given below. The two derated rows are the arrivals
+The figures of run 50 are given below. The two derated rows are the arrivals
 that sign-off times with, the late one at the latest sink and the early one at
 the earliest sink.
 
 =====================================  =======================  ==============  =======================
-Arrival (ns), run 34                   ss_100C_1v60             tt_025C_1v80    ff_n40C_1v95
+Arrival (ns), run 50                   ss_100C_1v60             tt_025C_1v80    ff_n40C_1v95
 =====================================  =======================  ==============  =======================
-``clk`` latest sink                    **3.598**                **2.007**       **1.308**
-``clk`` earliest sink                  2.942                    1.663           1.097
-``clk`` skew                           0.656                    0.344           0.211
-``clk`` mean, 13,933 registers         3.351                    1.875           1.234
-``clk`` at 16 SRAM clock pins          3.191 to 3.491 *(est.)*  1.800 to 1.966  1.188 to 1.286 *(est.)*
-``clk`` latest sink, late derate       3.777                    2.108           1.374
-``clk`` earliest sink, early derate    2.795                    1.580           1.042
-``pclk`` mean, 86 registers            1.048                    0.618           0.414
+``clk`` latest sink                    **3.615**                **1.989**       **1.318**
+``clk`` earliest sink                  3.242                    1.812           1.183
+``clk`` skew                           0.373                    0.177           0.135
+``clk`` mean, 14,070 registers         3.396                    1.896           1.246
+``clk`` at 16 SRAM clock pins          3.258 to 3.512 *(est.)*  1.832 to 1.976  1.205 to 1.288 *(est.)*
+``clk`` latest sink, late derate       3.796                    2.088           1.384
+``clk`` earliest sink, early derate    3.080                    1.722           1.124
+``pclk`` mean, 86 registers            1.099                    0.629           0.417
 =====================================  =======================  ==============  =======================
 
 Release 1.0 (run 28) gave 3.790 ns at the latest sink and 0.478 ns of skew at
-ss. Release 1.1 is 0.192 ns earlier at the latest sink and its skew is
-0.178 ns larger, still within 0.7 ns. The latest sink is
-``u_window.entry_transaction[17]`` at ss, behind a clock gate, and
-``u_window.state[0]`` at tt and ff. The port budgets of section 4 count from
+ss. Release 1.1 is 0.175 ns earlier at the latest sink and its skew is
+0.105 ns smaller. The latest sink is ``u_window.entry_instruction[53]`` at
+ss, behind a clock gate, and ``ra_write_data[92]`` of the south band's tree
+at tt and ff. The port budgets of section 4 count from
 the register mean, and the neighbours' trees (the memory controller's AXI
 flops, the lane controllers' virtual-channel flops, the APB interconnect)
 balance against it.
@@ -84,51 +83,51 @@ set transition at the pin in place of the driver, counted from the pin's own
 ===========================  ============  ============  ============
 Transition at ``clk`` (ns)   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ===========================  ============  ============  ============
-0, ideal edge                3.540         1.977         1.289
-0.10                         3.584         2.013         1.316
-0.15                         3.607         2.029         1.326
-0.20                         3.630         2.045         1.333
-0.30                         3.672         2.074         1.345
-0.50                         3.756         2.112         1.354
-1.50                         4.056         2.225         1.344
+0, ideal edge                3.557         1.958         1.298
+0.10                         3.602         1.994         1.326
+0.15                         3.624         2.011         1.336
+0.20                         3.647         2.027         1.343
+0.30                         3.690         2.056         1.355
+0.50                         3.773         2.094         1.364
+1.50                         4.073         2.207         1.354
 ===========================  ============  ============  ============
 
-At ss the latest sink reaches 3.8 ns at 0.648 ns (run 34), so the chip's clock
-generator must deliver a transition of at most 0.65 ns at the ``clk`` pin. At
-the SDC's 61 ps edge the block leaves 0.202 ns of the 3.8 ns to an ECO or to
+At ss the latest sink reaches 3.8 ns at 0.590 ns (run 50), so the chip's clock
+generator must deliver a transition of at most 0.59 ns at the ``clk`` pin. At
+the SDC's 61 ps edge the block leaves 0.185 ns of the 3.8 ns to an ECO or to
 the balance of the neighbours' trees.
 
 The Liberty views carry the arrival as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin, single values that do not change
 with the transition at the pin. The views are written without a driving cell
 on the clocks, so these values count from an ideal edge at the pin. They are
-lower than the figures above by 58 ps at ss, 30 ps at tt and 19 ps at ff at
-every ``clk`` sink alike, and by 0.42 ns, 0.25 ns and 0.16 ns for ``pclk``.
-The two are compared at ss below.
+lower than the figures above by 58 ps at ss, 30 ps at tt and 20 ps at ff at
+every ``clk`` sink alike (within a picosecond of rounding), and by 0.46 ns,
+0.26 ns and 0.16 ns for ``pclk``. The two are compared at ss below.
 
 ========================================  ======  ======  ========  ==============  ===========
-Arrival at ss (ns), run 34                Latest  Mean    Earliest  SRAM pins       ``pclk``
+Arrival at ss (ns), run 50                Latest  Mean    Earliest  SRAM pins       ``pclk``
 ========================================  ======  ======  ========  ==============  ===========
-SDC's ``clkbuf_8`` on the clock pins      3.598   3.351   2.942     3.191 to 3.491  1.048
-Same SDC without the driver               3.540   3.294   2.884     3.133 to 3.434  0.633
-Liberty views and their arrival report    3.540   3.294   2.884     3.133 to 3.434  0.633
+SDC's ``clkbuf_8`` on the clock pins      3.615   3.396   3.242     3.258 to 3.512  1.099
+Same SDC without the driver               3.557   3.338   3.184     3.200 to 3.454  0.638
+Liberty views and their arrival report    3.557   3.338   3.184     3.200 to 3.454  0.638
 ========================================  ======  ======  ========  ==============  ===========
 
 The driver accounts for the whole difference, as in release 1.0. On ``clk``
 the ``clkbuf_8``'s delay into the pin's load and the root buffer's slower
 response to the driver's edge make up the 58 ps, and every later stage is
-unchanged. The ``pclk`` pin drives a 0.13 pF net, on which the ``clkbuf_8``
+unchanged. The ``pclk`` pin drives a 0.15 pF net, on which the ``clkbuf_8``
 is slower still. The views' SPEF of each corner equals sign-off's extraction
 but for its header, both read the rising edge at every sink, SRAM clock pins
 included, and both take each sink midway between its derated early and late
 arrival. A chip that is timed with the views must add its own clock source's
-delay and edge at the pin, which for ``clk`` is about 44 ps per 0.1 ns of
-transition at ss, 36 ps at tt and 27 ps at ff, as the table of transitions
+delay and edge at the pin, which for ``clk`` is about 45 ps per 0.1 ns of
+transition at ss, 36 ps at tt and 28 ps at ff, as the table of transitions
 shows.
 
 The tree is balanced at the tree stage on global routes, where the latest sink
-reads 3.811 ns at ss against 3.598 ns on sign-off's parasitics of the routed
-layout (run 34). The tree stage's figure is thus 0.213 ns pessimistic, and
+reads 3.819 ns at ss against 3.615 ns on sign-off's parasitics of the routed
+layout (run 50). The tree stage's figure is thus 0.204 ns pessimistic, and
 only the figures above, from the routed layout, describe the block.
 
 3 Resets
@@ -140,7 +139,7 @@ each through its own two-flop synchronizer. Each must be held low for at least
 x = 38.87 um, beside ``clk``, and ``presetn`` at x = 44.39 um, both on the
 south edge. Only their wire delay to the synchronizers is bounded (13.333 ns,
 no hold check), which the models give as a setup arc to ``clk`` and ``pclk``.
-``rst_n`` loads its driver with 21 to 23 fF (run 34).
+``rst_n`` loads its driver with 67 to 74 fF (run 50).
 
 ``rst_n`` must be the core reset shared by the memory controller and the lane
 controllers' virtual-channel interfaces. A core reset then leaves no partial
@@ -259,7 +258,7 @@ VPWR  met5       75  4.80        27.20       y 38.08 to 2,050.88  0.00 to 3,089.
 
 .. END generated pin table
 
-The load that each input presents to its driver was measured on run 34's
+The load that each input presents to its driver was measured on run 50's
 final database with sign-off's parasitics of that layout, one corner a
 session (``make pin-loads``). It is the capacitance of the port's net, the
 wire together with the cell input pins on it, as the larger of rise and
@@ -267,35 +266,36 @@ fall. The loads are listed below in fF, as the least and most over the ports
 of each row, with the cell pins alone at tt. ``apb_addr[1:0]`` are not read
 and drive nothing.
 
-==========  =================================  =====  ===========  ============  ============  ============
-Interface   Input ports                        Ports  Pins at tt   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-==========  =================================  =====  ===========  ============  ============  ============
-SpaceFibre  ``sf<n>_rx_data``                    128  2.5 to 4.9   4.8 to 49.7   4.7 to 45.2   4.6 to 41.6
-SpaceFibre  ``sf<n>_rx_eop``,                     12  1.7 to 4.9   3.6 to 40.5   3.6 to 38.5   3.6 to 35.8
+==========  =================================  =====  ===========  =============  ============  ============
+Interface   Input ports                        Ports  Pins at tt   ss_100C_1v60   tt_025C_1v80  ff_n40C_1v95
+==========  =================================  =====  ===========  =============  ============  ============
+SpaceFibre  ``sf<n>_rx_data``                    128  2.5 to 3.4   4.9 to 60.5    4.8 to 53.9   4.7 to 49.3
+SpaceFibre  ``sf<n>_rx_eop``,                     12  2.5 to 3.4   5.1 to 49.7    5.0 to 45.4   4.9 to 41.8
             ``sf<n>_rx_valid``,
             ``sf<n>_tx_ready``
-AXI         ``axi_wready``, ``axi_awready``,       3  2.5          5.8 to 8.0    5.7 to 7.7    5.5 to 7.2
+AXI         ``axi_wready``, ``axi_awready``,       3  2.5          6.0 to 6.9     5.9 to 6.6    5.7 to 6.4
             ``axi_arready``
-AXI         ``axi_bid``, ``axi_bresp``,            7  2.5          6.0 to 131.0  6.0 to 129.5  5.7 to 114.8
+AXI         ``axi_bid``, ``axi_bresp``,            7  2.5 to 14.3  7.8 to 59.0    7.6 to 57.6   7.0 to 51.5
             ``axi_bvalid``
-AXI         ``axi_rdata``                        128  1.7 to 3.4   4.1 to 64.9   4.1 to 63.8   4.0 to 59.4
-AXI         ``axi_rid``, ``axi_rresp``,            8  2.5 to 6.1   6.2 to 49.9   6.2 to 48.0   6.0 to 44.9
+AXI         ``axi_rdata``                        128  1.7 to 6.2   4.1 to 40.5    4.2 to 38.1   4.1 to 34.2
+AXI         ``axi_rid``, ``axi_rresp``,            8  1.7 to 2.6   6.6 to 15.5    6.6 to 15.2   6.3 to 13.9
             ``axi_rlast``, ``axi_rvalid``
-APB         ``apb_sel``, ``apb_enable``,          13  4.2 to 9.6   6.6 to 56.3   6.5 to 54.6   6.4 to 50.2
+APB         ``apb_sel``, ``apb_enable``,          13  4.2 to 9.6   6.9 to 32.0    6.8 to 29.3   6.7 to 27.3
             ``apb_write``, ``apb_addr[11:2]``
-APB         ``apb_wdata``                         32  2.5 to 4.9   5.0 to 32.8   4.9 to 29.4   4.7 to 27.0
-Clock       ``clk``                                1  7.9          10.0          9.9           9.8
-Clock       ``pclk``                               1  8.8          134.2         139.3         132.4
-Reset       ``rst_n``                              1  9.6          22.6          22.2          21.0
-Reset       ``presetn``                            1  9.6          64.2          62.5          58.8
-Scan        ``scan_en``, ``scan_mode``             2  7.9 to 14.3  23.4 to 97.9  21.9 to 92.0  20.8 to 86.3
-Scan        ``scan_in``                            8  2.5          3.7 to 4.2    3.6 to 4.0    3.5 to 4.0
-==========  =================================  =====  ===========  ============  ============  ============
+APB         ``apb_wdata``                         32  4.2 to 4.9   6.8 to 27.1    6.7 to 25.2   6.6 to 23.7
+Clock       ``clk``                                1  7.9          10.0           9.9           9.8
+Clock       ``pclk``                               1  8.8          151.7          146.0         136.7
+Reset       ``rst_n``                              1  14.3         74.4           71.7          67.4
+Reset       ``presetn``                            1  9.6          28.9           27.8          26.5
+Scan        ``scan_en``, ``scan_mode``             2  7.9 to 14.3  11.2 to 101.4  11.0 to 96.1  10.8 to 89.9
+Scan        ``scan_in``                            8  2.5          3.7 to 4.3     3.6 to 4.1    3.6 to 4.0
+==========  =================================  =====  ===========  =============  ============  ============
 
-The largest loads are wire. Of the 131 fF of ``axi_bid[2]`` at ss, 129 fF
-is its net's wire, and ``axi_bid[3]`` and ``scan_en`` follow at 115 fF and
-98 fF. Sign-off times the port budgets of section 4 with these loads on the
-SDC's ``buf_4`` driver.
+The largest loads are wire. Of the 101 fF of ``scan_en`` at ss, 87 fF is
+its net's wire, and ``rst_n`` and ``sf3_rx_data[28]`` follow at 74 fF and
+60 fF. Only the ``pclk`` net is larger (152 fF, 143 fF of it wire).
+Sign-off times the port budgets of section 4 with these loads on the SDC's
+``buf_4`` driver.
 
 5 Memory controller
 ===================
@@ -334,7 +334,7 @@ the block's static drop analysis lie on the strap centre lines 0.8 um inside
 the die edges, at x = 0.80 um and x = 3,088.56 um
 (signoff/rmap_target.feeds.toml, written by ``make feed-points``).
 
-The drops of run 34 are given below against a limit of 3% per rail, with
+The drops of run 50 are given below against a limit of 3% per rail, with
 each SRAM taken as 8 mW *(est.)*. The both-ends figures are from the whole
 sign-off run, the west-only figures from a sign-off run of the drop check
 alone with the east feed points removed. The chip's own drop to the edge
@@ -343,15 +343,16 @@ adds to these, so the chip budget must leave the block its 3%.
 ===========================  ===============  ===============  =====================
 Fed from                     ``VPWR``         ``VGND``         Release 1.0 (run 28)
 ===========================  ===============  ===============  =====================
-West and east ends           4.45 mV, 0.25%   4.43 mV, 0.25%   0.44% and 0.43%
+West and east ends           4.45 mV, 0.25%   4.44 mV, 0.25%   0.44% and 0.43%
 West ends alone              11.8 mV, 0.65%   12.1 mV, 0.67%   1.36% and 1.33%
 ===========================  ===============  ===============  =====================
 
 The block meets its limit without any feed on the east edge. No strap or via
-is over the kit's current-density limit in either case: the highest is a via4
-cut at 0.606 of its limit fed at both ends and 0.836 fed from the west alone
-(``make check-current``). The block takes 171.3 mW at tt on the bench
-workload, 97.3 mW of it in the SRAMs *(est.)* (run 34).
+is over the kit's current-density limit in either case (``make
+check-current``). The highest is a via4 cut at 0.606 of its limit fed at both
+ends and 0.834 fed from the west alone, and the highest met4 segment, on an
+SRAM ring, is at 0.414 and 0.627 of its limit. The block takes 171.8 mW at tt
+on the bench workload, 97.3 mW of it in the SRAMs *(est.)* (run 50).
 
 7 Scan
 ======
@@ -375,10 +376,10 @@ Liberty view is read back in a fresh session. Its file and library name must
 carry its mode and corner, and the ports that its mode constrains must have
 timing arcs. The abstract is read back against the die and the ports of the
 plain netlist, and every supply pin of every instance in the supply netlist
-must be connected (run 34: 543,680 instances, 1,036,046 connections to each
+must be connected (run 50: 544,864 instances, 1,038,414 connections to each
 of ``VPWR`` and ``VGND``). The abstract check also reports how far the met5
 shapes of each supply pin stay from each die edge, and ``VIEWS_EDGE_PINS``
-names the edges that they must reach (west and east). On run 34, 150 of the
+names the edges that they must reach (west and east). On run 50, 150 of the
 225 met5 pin shapes of each supply reach each of those edges. Each strap's
 pin has three shapes, one along the strap and one at each edge. ``make
 views-check-faults`` shows each of these checks failing on a damaged input.
