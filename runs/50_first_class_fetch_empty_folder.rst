@@ -190,5 +190,26 @@ check-current`` passed::
 The clock check passes at every corner and in both modes on sign-off's
 parasitics (skew 0.373 ns at ss against 0.7 ns).
 
-The ECO revision laid on this base is run 51. ``make signoff`` in one make
-from an empty build folder has not run on this RTL.
+Views, west-only drop and documents
+-----------------------------------
+
+At 4822e38, in the same build folder, ``make -j3 views`` wrote and checked
+every hand-off view, and the west-only configuration's drop check
+(``signoff run signoff/rmap_target_west.toml -D build=build/rmap_target
+--only ir``, 850 s) passed::
+
+   views: views_check_supply: rmap_target_pg.v 76 ports, 544864 instances (8 of CLASS BLOCK), 1038414 VPWR and 1038414 VGND pins connected, 0 unconnected
+   views: views_check_lef: VPWR  west  edge 150 of 225 shapes reach it, nearest     0.00 um inside
+   views: PASS 15 views from build/rmap_target/6_final.odb
+   PASS  ir           2 of 2 items passed, 850 s
+   drop/VPWR  0.655 % (at most 3), 11.8 mV at u_pages.u_staging_sram_3.u_macro (2659.95, 1800.43)
+   drop/VGND  0.67411 % (at most 3), 12.1 mV at u_pages.u_staging_sram_3.u_macro (2659.95, 1800.43)
+
+``scripts/check_current.py`` passes on the west-only currents too (worst
+via4 cut 0.834 of the kit's limit). ``make floorplan-tables``, ``make
+pin-table`` and ``make pin-loads`` wrote the Floorplan's generated tables
+and measured the input loads, and the Floorplan and Integration Notes now
+give this layout's figures (622651a, 0ca8e17).
+
+The ECO revision laid on this base is run 51. ``make signoff`` from an
+empty build folder on this RTL is run 52.

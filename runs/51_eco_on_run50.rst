@@ -40,5 +40,48 @@ Setup at ss, final (flow)       +0.407 ns    +0.208 ns
 Hold at ff, final (flow)        +0.051 ns    +0.058 ns
 ==============================  ===========  ===========
 
-Not run: the ECO's whole sign-off run and ``make eco-check-clock``, which
-needs that run's parasitics. Both stand in signoff/pending as eco_signoff.
+Sign-off
+--------
+
+The whole sign-off run of the ECO revision on this layout, with its frozen
+layout compared against run 50's final database (``signoff run
+signoff/rmap_target_eco.toml -D build=build/rmap_target_eco -D
+base=build/rmap_target --record``, the command of ``make eco-signoff`` with
+--record, at 4822e38, 74 min), ends::
+
+   PASS  lvs          10 of 10 items passed, 2439 s
+   PASS  drc          3 of 3 items passed, 4447 s
+   figures: ... synth_cells=76792 ... power_mw=171.69 ... setup_slack_ns=0.20827 hold_slack_ns=0.057898 ... eco_cells=77
+   SIGNOFF PASS rmap_target_eco: 31 passed; not applicable: levels, faults, record
+
+The ECO rows of runs/signoff.csv are renewed by it. Sign-off counts 77
+cells of the change, the project's comparison 80, which also counts the
+three antenna diodes (``sky130_fd_sc_hd__diode_2``) of the first antenna
+round. ``make
+eco-check-clock`` on that run's parasitics then passed at every corner in
+both modes::
+
+   check_clock: ss_100C_1v60 func clk     14088     16      3.242      3.615      3.396      0.373  u_window.entry_instruction[53]$_DFF_P_/CLK
+   check_clock: tt_025C_1v80 func clk     14088     16      1.813      1.989      1.897      0.176  ra_write_data[92]$_DFFE_PP_/CLK
+   check_clock: ff_n40C_1v95 func clk     14088     16      1.183      1.318      1.247      0.135  ra_write_data[92]$_DFFE_PP_/CLK
+
+The two new flops leave the base's latest sink and skew as they were
+(run 50: 3.615 ns and 0.373 ns at ss). With this, every check of the ECO
+revision has passed on this layout, and eco_signoff leaves
+signoff/pending.
+
+Run 49's whole run was stopped before its verdict, and its clock check
+failed on skew at ss. The two are compared below.
+
+==============================  ===========  =======================
+Sign-off figure                 Run 49       Run 51
+==============================  ===========  =======================
+Verdict                         none         SIGNOFF PASS, 31 passed
+Setup at ss                     --           +0.208 ns
+Hold                            --           +0.058 ns
+DRC time                        --           4,447 s
+Clock skew at ss                0.801 ns     0.373 ns
+==============================  ===========  =======================
+
+``make views-eco`` then wrote and checked the 15 views of this layout
+(``views-eco: PASS 15 views from build/rmap_target_eco/6_final.odb``).
