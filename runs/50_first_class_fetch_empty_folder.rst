@@ -211,5 +211,15 @@ pin-table`` and ``make pin-loads`` wrote the Floorplan's generated tables
 and measured the input loads, and the Floorplan and Integration Notes now
 give this layout's figures (622651a, 0ca8e17).
 
+Release bars
+------------
+
+With nothing left in signoff/pending, the release run on the same database
+(``make release-base``'s command, ``signoff run signoff/rmap_target.toml -D
+build=build/rmap_target --release``, at 92acbc3, 76 min) ended::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rmap_target: 31 passed; not applicable: frozen, levels, faults
+
 The ECO revision laid on this base is run 51. ``make signoff`` from an
 empty build folder on this RTL is run 52.

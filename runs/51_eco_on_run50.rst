@@ -85,3 +85,10 @@ Clock skew at ss                0.801 ns     0.373 ns
 
 ``make views-eco`` then wrote and checked the 15 views of this layout
 (``views-eco: PASS 15 views from build/rmap_target_eco/6_final.odb``).
+
+The release run on the same layout (``make release-eco``'s command,
+``signoff run signoff/rmap_target_eco.toml --release``, at 92acbc3, after
+the base's and not beside it, 81 min) ended::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rmap_target_eco: 32 passed; not applicable: levels, faults

@@ -22,7 +22,7 @@ pins on the east edge. The grey lines are the met5 supply straps.
 | Release | Commit that rebuilds it | Contents | Status |
 |---|---|---|---|
 | 1.0 | fa8af5d | base revision (run 28) and ECO revision (run 29) | both signed off; `make signoff` from a clean checkout (run 30) |
-| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps every unchanged wire, repaired reply sequencer and transmit funnel, complete views | both revisions of the present RTL (08b4028, flow of 5e03825) pass their whole sign-off runs and every own check (runs 50 and 51, at 4822e38); `make signoff` from a clean checkout with an empty build folder (run 52), `signoff run --release` and the release note are not done (Open items) |
+| 1.1 | not released | designed power grid with edge supply pins, tree on direct paths with trunks kept through every round, ECO that keeps every unchanged wire, repaired reply sequencer and transmit funnel, complete views | both revisions of the present RTL (08b4028, flow of 5e03825) pass their whole sign-off runs, every own check and `signoff run --release` (runs 50 and 51, at 4822e38 and 92acbc3); `make signoff` from a clean checkout with an empty build folder (run 52) has not ended, and the release note is not written (Open items) |
 
 To rebuild release 1.0, check out fa8af5d and run `make signoff` there. Its
 figures are the ones in the tables below.
@@ -234,6 +234,7 @@ toward it, with the run or commit that gave each figure.
 | Clock skew at ss | the tree stage's balancing reads the sinks behind the south trunk 0.40 ns earlier, since its estimate gives that trunk about twice its routed capacitance (5e03825) | run 48 (before the change): 0.801 ns at ss against 0.7 ns, the south tree's 442 sinks 0.42 ns early; on run 48's routed layout the same delay added by a derate gives 0.481 ns; run 50's final database on sign-off's parasitics: skew 0.373 ns at ss, 0.177 ns at tt, 0.135 ns at ff, latest sink 3.615 ns at ss (limit 3.8 ns), passed at every corner in both modes; the ECO revision of run 51 gives the same figures (`make eco-check-clock` on its sign-off parasitics) |
 | ECO revision of the present RTL | the committed ECO code and patches, laid on run 50's final database by `make eco` (run 51) | whole sign-off `SIGNOFF PASS rmap_target_eco: 31 passed` at 4822e38 (setup +0.208 ns at ss, hold +0.058 ns, DRC 4,447 s, 77 cells by sign-off's count, runs/signoff.csv ECO rows renewed); 80 cells added with the 3 antenna diodes and none moved, `eco_compare` passes (3,392 of 3,392 clock nets and 86,981 of 86,981 other nets keep their wires); scan shift (14,158 flops), four-state, utilization, damaged-input checks and `eco-check-clock` (skew 0.373 ns at ss, latest sink 3.615 ns) pass; not yet rebuilt by `make signoff` from an empty build folder |
 | Power grid, current density, static drop | laid by the flow (Floorplan, section 5); `make check-current` in `make signoff-base` | run 50: current check passes, static drop 0.247% from both ends (sign-off's `ir`) and 0.674% from the west ends alone (`signoff run signoff/rmap_target_west.toml --only ir`, worst via4 cut 0.834 of the kit's limit) |
+| Release bars | `make release-base`, `make release-eco` | on runs 50 and 51 at 92acbc3: `SIGNOFF PASS rmap_target: 31 passed; not applicable: frozen, levels, faults` and `SIGNOFF PASS rmap_target_eco: 32 passed; not applicable: levels, faults` |
 | Hand-off views | `make views` and `make views-eco` | PASS 15 views each on runs 50 and 51 at 4822e38 |
 | Documents | Floorplan tables and Integration Notes figures generated from the final database | from run 50's layout (622651a, 0ca8e17); the release note of 1.1 is not written |
 | Release 1.1 | not built | needs both revisions of the present RTL signed off by `make signoff` from an empty build folder, `signoff run --release` on both, the views and the release note; the tree-stage agreement of 30 ps is open (the tree stage reads 3.819 ns at the latest sink at ss, sign-off 3.615 ns on run 50: a 0.204 ns gap; run 44 traces the 0.213 ns gap of run 34) |
@@ -273,6 +274,12 @@ Left weak in the layout of main (run 50):
   twice its routed capacitance. The estimate itself is not mended, so the
   allowance has to be measured again if the trunk moves far. On run 50 the
   south tree's median lies about 0.05 ns later than the centre's.
+
+- The ECO's stages (`make eco`) are remade by the dates of their inputs,
+  not by their content as the base's stages are, so in a checkout laid anew
+  over a kept build folder `make eco` lays the ECO again (about 55 minutes
+  at four threads). At a fixed thread count it gives the same layout (run
+  30 laid run 29's ECO again with an equal final DEF and netlist).
 
 Left weak or not run in release 1.0:
 
