@@ -1,0 +1,40 @@
+=====================================================
+52 make signoff from a clean checkout, empty folder
+=====================================================
+
+A clone of main at commit 4822e38 (the RTL of 08b4028, the flow of
+5e03825, the ECO code of run 51), with a build folder that began empty,
+ran ``make signoff NUM_THREADS=8`` from 15:34. It is the release build of
+1.1: both revisions to GDS in one make, each with its whole sign-off run
+and its own checks.
+
+Each stage's database so far has the SHA-256 of run 50's, so the layout is
+run 50's and reproduces at eight threads:
+
+===========================  ======  ==================
+Database                     Ready   SHA-256, both runs
+===========================  ======  ==================
+``1_synth.v``                15:38   9bdc9217a836a89d...
+``3_place.odb``              16:04   823616e344ebe216...
+``4_cts.odb``                16:55   7d1d10ac2ddc4fdd...
+``5_1_grt.odb``              17:30   aed9f8dc29c7aebb...
+``5_route.odb``              19:28   4df8469188ee6d79...
+===========================  ======  ==================
+
+The detailed route gives the figures of run 50::
+
+   routed slow    setup   0.193 ns  hold   0.408 ns  slew   0  cap   0
+   routed fast    setup   4.145 ns  hold   0.061 ns  slew   0  cap   0
+
+As in run 50, the repair round stopped once on DRT-1231 and was run again
+by ``flow/run_again.sh``::
+
+   5_2_route_repair: run 1 stopped on DRT-1231, 1 nets listed in build/rmap_target/5_2_route_repair.odb.access_nets, running again
+
+At 21:09, when this record was written, the second repair round was still
+running (run 50's repair round took 109 minutes with its second run). The
+hold round, the final stage, the GDS, the base's whole sign-off run and own
+checks, the ECO layout, its whole sign-off run and its checks had not
+started, and the make had not ended. Release 1.1 needs them. Run 50's and
+run 51's whole sign-off runs, own checks and release runs passed on the
+layout that these stages gave in run 50.
