@@ -19,6 +19,11 @@ Database                     Ready   SHA-256, both runs
 ``4_cts.odb``                16:55   7d1d10ac2ddc4fdd...
 ``5_1_grt.odb``              17:30   aed9f8dc29c7aebb...
 ``5_route.odb``              19:28   4df8469188ee6d79...
+``5_2_route_repair.odb``     21:23   5c5e2d258916e389...
+``5_3_route_hold.odb``       21:46   d9601e8c456337e2...
+``6_final.odb``              21:57   8e97d91d6efb606e...
+``6_final.def``              21:57   21e7cec60103cf25...
+``6_final.v``                21:57   3559b472607a7795...
 ===========================  ======  ==================
 
 The detailed route gives the figures of run 50::
@@ -31,10 +36,10 @@ by ``flow/run_again.sh``::
 
    5_2_route_repair: run 1 stopped on DRT-1231, 1 nets listed in build/rmap_target/5_2_route_repair.odb.access_nets, running again
 
-At 21:09, when this record was written, the second repair round was still
-running (run 50's repair round took 109 minutes with its second run). The
-hold round, the final stage, the GDS, the base's whole sign-off run and own
-checks, the ECO layout, its whole sign-off run and its checks had not
-started, and the make had not ended. Release 1.1 needs them. Run 50's and
-run 51's whole sign-off runs, own checks and release runs passed on the
-layout that these stages gave in run 50.
+At 22:02, when this record was last written, the base's final database,
+DEF and netlist were written with run 50's SHA-256, and the GDS was being
+streamed. The base's whole sign-off run and own checks, the ECO layout,
+its whole sign-off run and its checks had not started, and the make had
+not ended. Release 1.1 needs them. Run 50's and run 51's whole sign-off
+runs, own checks and release runs passed on the layout that run 52 has
+now rebuilt byte for byte.

@@ -44,8 +44,8 @@ passed`, and its own checks pass, the clock check at every corner and mode
 included, and `signoff run --release` passes on both. Both are built
 from the commits that main holds, so 4822e38 and later rebuild them. The
 release build, `make signoff` from a clean checkout whose build folder
-began empty (run 52), has reproduced run 50's databases through the
-detailed route and has not ended. Layouts of earlier RTL are superseded:
+began empty (run 52), has reproduced run 50's final database, DEF
+and netlist byte for byte and has not ended. Layouts of earlier RTL are superseded:
 run 48 (RTL of 40ad60b) passed its whole sign-off and missed clock skew at
 ss (0.801 ns against 0.7 ns), and before the repair the base of run 34 was
 signed off at d214069 and rebuilt from an empty build folder at c6a025d
@@ -233,14 +233,14 @@ toward it, with the run or commit that gave each figure.
 | Item | State on main | Figures |
 |---|---|---|
 | Reply sequencer and funnel repair | an acknowledgment is first class when its port is empty in the cycle after its response handshake, and first-class acknowledgments start in response order; the fetch of a head whose write response was just taken goes ahead of the other ports and of the line turn, and a first-class acknowledgment may start in the cycle after another start (08b4028); `axi_bready` is held while a second-class acknowledgment waits; a failed read's pages are freed from the funnel's own list | bench at 702f21f: all twelve runs pass, the ack_latency run's case of three acknowledgments ending together gives 6 ready cycles (7 on the RTL of 245ee75), every other run at most 5, workload 982 and 985 words per 1,000 cycles; `make signoff-function` at 702f21f: coverage 99.87% of lines and 99.56% of branches, mutants pass with survivors 25, 28 and 29; `make eco-bench` and `make eco-signoff-function` at 702f21f: 16 of 16 runs, mutants pass with the same survivors; CI passed from a clean clone with an empty HOME at 1f76fc1 in 1,168 s and at c784b9e in 1,110 s |
-| Base layout of the present RTL | run 50 from an empty build folder (RTL of 08b4028, flow of 5e03825), by `make place` and `make gds feed-points`, then `signoff run --record` and the own checks | final setup +0.208 ns at ss and hold +0.058 ns at ff, no slew pin, no antenna net; whole sign-off `SIGNOFF PASS rmap_target: 30 passed` (DRC 3,919 s, static drop 0.247%, runs/signoff.csv base rows renewed); scan shift (14,156 flops), four-state, floorplan (51.7% of the core), clock and current-density checks pass; rebuilt by run 52 (below) with equal databases up to the detailed route |
+| Base layout of the present RTL | run 50 from an empty build folder (RTL of 08b4028, flow of 5e03825), by `make place` and `make gds feed-points`, then `signoff run --record` and the own checks | final setup +0.208 ns at ss and hold +0.058 ns at ff, no slew pin, no antenna net; whole sign-off `SIGNOFF PASS rmap_target: 30 passed` (DRC 3,919 s, static drop 0.247%, runs/signoff.csv base rows renewed); scan shift (14,156 flops), four-state, floorplan (51.7% of the core), clock and current-density checks pass; rebuilt by run 52 (below) with equal databases up to the final stage |
 | Clock skew at ss | the tree stage's balancing reads the sinks behind the south trunk 0.40 ns earlier, since its estimate gives that trunk about twice its routed capacitance (5e03825) | run 48 (before the change): 0.801 ns at ss against 0.7 ns, the south tree's 442 sinks 0.42 ns early; on run 48's routed layout the same delay added by a derate gives 0.481 ns; run 50's final database on sign-off's parasitics: skew 0.373 ns at ss, 0.177 ns at tt, 0.135 ns at ff, latest sink 3.615 ns at ss (limit 3.8 ns), passed at every corner in both modes; the ECO revision of run 51 gives the same figures (`make eco-check-clock` on its sign-off parasitics) |
 | ECO revision of the present RTL | the committed ECO code and patches, laid on run 50's final database by `make eco` (run 51) | whole sign-off `SIGNOFF PASS rmap_target_eco: 31 passed` at 4822e38 (setup +0.208 ns at ss, hold +0.058 ns, DRC 4,447 s, 77 cells by sign-off's count, runs/signoff.csv ECO rows renewed); 80 cells added with the 3 antenna diodes and none moved, `eco_compare` passes (3,392 of 3,392 clock nets and 86,981 of 86,981 other nets keep their wires); scan shift (14,158 flops), four-state, utilization, damaged-input checks and `eco-check-clock` (skew 0.373 ns at ss, latest sink 3.615 ns) pass; not yet rebuilt by run 52 |
 | Power grid, current density, static drop | laid by the flow (Floorplan, section 5); `make check-current` in `make signoff-base` | run 50: current check passes, static drop 0.247% from both ends (sign-off's `ir`) and 0.674% from the west ends alone (`signoff run signoff/rmap_target_west.toml --only ir`, worst via4 cut 0.834 of the kit's limit) |
 | Release bars | `make release-base`, `make release-eco` | on runs 50 and 51 at 92acbc3: `SIGNOFF PASS rmap_target: 31 passed; not applicable: frozen, levels, faults` and `SIGNOFF PASS rmap_target_eco: 32 passed; not applicable: levels, faults` |
 | Hand-off views | `make views` and `make views-eco` | PASS 15 views each on runs 50 and 51 at 4822e38 |
 | Documents | Floorplan tables and Integration Notes figures generated from the final database | from run 50's layout (622651a, 0ca8e17); the release note of 1.1 is not written |
-| Release 1.1 | not released | run 52 (`make signoff NUM_THREADS=8` in a clean clone at 4822e38, build folder empty at 15:34) has rebuilt the base's synthesis, placement, tree, global and detailed routes with the SHA-256 of run 50's databases; its repair round, later stages, both whole sign-off runs and the ECO had not ended when this was written; then the release note; the tree-stage agreement of 30 ps is open (the tree stage reads 3.819 ns at the latest sink at ss, sign-off 3.615 ns on run 50: a 0.204 ns gap; run 44 traces the 0.213 ns gap of run 34) |
+| Release 1.1 | not released | run 52 (`make signoff NUM_THREADS=8` in a clean clone at 4822e38, build folder empty at 15:34) has rebuilt every base stage to the final database, DEF and netlist with the SHA-256 of run 50's; its GDS, both whole sign-off runs and the ECO had not ended when this was written; then the release note; the tree-stage agreement of 30 ps is open (the tree stage reads 3.819 ns at the latest sink at ss, sign-off 3.615 ns on run 50: a 0.204 ns gap; run 44 traces the 0.213 ns gap of run 34) |
 
 Left weak or not run in the bench of main (702f21f):
 
