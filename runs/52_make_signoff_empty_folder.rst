@@ -36,10 +36,14 @@ by ``flow/run_again.sh``::
 
    5_2_route_repair: run 1 stopped on DRT-1231, 1 nets listed in build/rmap_target/5_2_route_repair.odb.access_nets, running again
 
-At 22:02, when this record was last written, the base's final database,
-DEF and netlist were written with run 50's SHA-256, and the GDS was being
-streamed. The base's whole sign-off run and own checks, the ECO layout,
-its whole sign-off run and its checks had not started, and the make had
-not ended. Release 1.1 needs them. Run 50's and run 51's whole sign-off
-runs, own checks and release runs passed on the layout that run 52 has
-now rebuilt byte for byte.
+The GDS was streamed at 22:07. It differs from run 50's GDS only in the
+dates of its 363 BGNLIB and BGNSTR records, as compared record by record,
+and has the same length (157,259,174 bytes).
+
+At 22:20, when this record was last written, the base's whole sign-off run
+had passed every check that had ended (grid, placement, macros, gatesim
+and those before them). Its later checks and verdict, the base's own
+checks, the ECO layout, its whole sign-off run and its checks had not
+ended, and neither had the make. Release 1.1 needs them. Run 50's and run
+51's whole sign-off runs, own checks and release runs passed on the layout
+that run 52 has now rebuilt byte for byte.
