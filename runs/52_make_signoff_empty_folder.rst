@@ -40,10 +40,17 @@ The GDS was streamed at 22:07. It differs from run 50's GDS only in the
 dates of its 363 BGNLIB and BGNSTR records, as compared record by record,
 and has the same length (157,259,174 bytes).
 
-At 22:20, when this record was last written, the base's whole sign-off run
-had passed every check that had ended (grid, placement, macros, gatesim
-and those before them). Its later checks and verdict, the base's own
-checks, the ECO layout, its whole sign-off run and its checks had not
-ended, and neither had the make. Release 1.1 needs them. Run 50's and run
-51's whole sign-off runs, own checks and release runs passed on the layout
-that run 52 has now rebuilt byte for byte.
+The layout is run 50's, whose picture is ``img/50_final.png``.
+
+At 22:48, when this record was last written, the base's whole sign-off run
+had passed every check that had ended, LVS included (10 of 10 items in
+2,214 s), and was in DRC::
+
+   PASS  routing      6 of 6 items passed, 1442 s
+   PASS  lvs          10 of 10 items passed, 2214 s
+
+Its DRC and verdict, the base's own checks, the ECO layout, its whole
+sign-off run and its checks had not ended, and neither had the make. The
+run ends with the session, so these are still to be run. Release 1.1 needs
+them. Run 50's and run 51's whole sign-off runs, own checks and release
+runs passed on the layout that run 52 has rebuilt byte for byte.

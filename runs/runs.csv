@@ -52,4 +52,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 48_repair_round_and_slew,c9b0bf9,final,0.421,0.00,0.051,0,0,950590,"run 47 taken on from its routes: repair round skips its no-change route (no DRT-0053), antenna rounds 200 to 22 to 3 to 1 nets; hold round sizes up the one driver over the slew limit after the antenna diodes (nand2_2 to nand2_4, 1.07 ns at ss); final 0 antenna nets, slew 0, setup +0.421 ns at ss and hold +0.051 ns at ff by the flow; GDS written; whole sign-off SIGNOFF PASS rmap_target 30 passed (--record); own checks pass but check_clock (skew 0.801 ns at ss against 0.7)"
 50_first_class_fetch_empty_folder,5e03825,final,0.208,0.00,0.058,0,0,945474,"make place at 08b4028 then make gds feed-points at 5e03825 in a clone whose build folder began empty, about six hours; 77521 cells; placement -0.34 ns; tree stage -0.15 ns after repair (south trunk allowance 0.40 ns); global route -0.07 ns with no overflow; detailed route 0 violations in 100 min; repair round run again once on DRT-1231, antenna rounds 193 to 0 nets; final +0.208 ns setup at ss and +0.058 ns hold at ff by the flow, slew 0; whole sign-off SIGNOFF PASS rmap_target 30 passed (--record, DRC 3919 s); own checks pass, clock skew 0.373 ns at ss on sign-off's parasitics (run 48: 0.801), latest sink 3.615 ns"
 51_eco_on_run50,be52573,final,0.208,0.00,0.058,0,0,946211,"make eco ECO_NUM_THREADS=4 on run 50's final database; 80 cells added (77 by sign-off, 3 antenna diodes besides), none moved (eco_compare PASS, 3392 of 3392 clock nets and 86981 of 86981 other nets keep their wires); scan shift 14158 flops, four-state, utilization and damaged-input checks pass; whole ECO sign-off SIGNOFF PASS rmap_target_eco 31 passed (--record, DRC 4447 s); eco-check-clock passes at every corner and mode (skew 0.373 ns at ss); views-eco PASS 15 views"
-52_make_signoff_empty_folder,4822e38,final,0.208,0.00,0.058,0,0,,"make signoff NUM_THREADS=8 in a clean clone at 4822e38 whose build folder began empty at 15:34; synthesis, placement, tree, global route and detailed route databases have the SHA-256 of run 50's; repair round run again once on DRT-1231 as in run 50; repair, hold and final databases, final DEF and netlist equal run 50's; GDS equal but for its record dates; both whole sign-off runs and the ECO not ended when recorded"
+52_make_signoff_empty_folder,4822e38,final,0.208,0.00,0.058,0,0,,"make signoff NUM_THREADS=8 in a clean clone at 4822e38 whose build folder began empty at 15:34; synthesis, placement, tree, global route and detailed route databases have the SHA-256 of run 50's; repair round run again once on DRT-1231 as in run 50; repair, hold and final databases, final DEF and netlist equal run 50's; GDS equal but for its record dates; base whole sign-off passed every check to LVS and was in DRC when the session ended the run; ECO not laid"

@@ -43,9 +43,8 @@ tree stage, and its whole sign-off run ends in `SIGNOFF PASS rmap_target:
 passed`, and its own checks pass, the clock check at every corner and mode
 included, and `signoff run --release` passes on both. Both are built
 from the commits that main holds, so 4822e38 and later rebuild them. The
-release build, `make signoff` from a clean checkout whose build folder
-began empty (run 52), has reproduced run 50's final database, DEF
-and netlist byte for byte and has not ended. Layouts of earlier RTL are superseded:
+release build (run 52) has not ended, and the table of open items gives
+where it stands. Layouts of earlier RTL are superseded:
 run 48 (RTL of 40ad60b) passed its whole sign-off and missed clock skew at
 ss (0.801 ns against 0.7 ns), and before the repair the base of run 34 was
 signed off at d214069 and rebuilt from an empty build folder at c6a025d
@@ -240,7 +239,7 @@ toward it, with the run or commit that gave each figure.
 | Release bars | `make release-base`, `make release-eco` | on runs 50 and 51 at 92acbc3: `SIGNOFF PASS rmap_target: 31 passed; not applicable: frozen, levels, faults` and `SIGNOFF PASS rmap_target_eco: 32 passed; not applicable: levels, faults` |
 | Hand-off views | `make views` and `make views-eco` | PASS 15 views each on runs 50 and 51 at 4822e38 |
 | Documents | Floorplan tables and Integration Notes figures generated from the final database | from run 50's layout (622651a, 0ca8e17); the release note of 1.1 is not written |
-| Release 1.1 | not released | run 52 (`make signoff NUM_THREADS=8` in a clean clone at 4822e38, build folder empty at 15:34) has rebuilt every base stage to the final database, DEF and netlist with the SHA-256 of run 50's; its GDS is equal but for its record dates; both whole sign-off runs and the ECO had not ended when this was written; then the release note; the tree-stage agreement of 30 ps is open (the tree stage reads 3.819 ns at the latest sink at ss, sign-off 3.615 ns on run 50: a 0.204 ns gap; run 44 traces the 0.213 ns gap of run 34) |
+| Release 1.1 | not released | run 52 (`make signoff NUM_THREADS=8` in a clean clone at 4822e38, build folder empty at 15:34) has rebuilt every base stage to the final database, DEF and netlist with the SHA-256 of run 50's; its GDS is equal but for its record dates; the base's whole sign-off run had passed every check up to LVS and was in DRC when the session ended, which stopped the run; the base's own checks, the ECO layout, its sign-off run and checks are still to run; then the release note; the tree-stage agreement of 30 ps is open (the tree stage reads 3.819 ns at the latest sink at ss, sign-off 3.615 ns on run 50: a 0.204 ns gap; run 44 traces the 0.213 ns gap of run 34) |
 
 Left weak or not run in the bench of main (702f21f):
 
