@@ -231,7 +231,7 @@ toward it, with the run or commit that gave each figure.
 
 | Item | State on main | Figures |
 |---|---|---|
-| Reply sequencer and funnel repair | an acknowledgment is first class when its port is empty in the cycle after its response handshake, and first-class acknowledgments start in response order; the fetch of a head whose write response was just taken goes ahead of the other ports and of the line turn, and a first-class acknowledgment may start in the cycle after another start (08b4028); `axi_bready` is held while a second-class acknowledgment waits; a failed read's pages are freed from the funnel's own list | bench at 702f21f: all twelve runs pass, the ack_latency run's case of three acknowledgments ending together gives 6 ready cycles (7 on the RTL of 245ee75), every other run at most 5, workload 982 and 985 words per 1,000 cycles; `make signoff-function` at 702f21f: coverage 99.87% of lines and 99.56% of branches, mutants pass with survivors 25, 28 and 29; `make eco-bench` and `make eco-signoff-function` at 702f21f: 16 of 16 runs, mutants pass with the same survivors; CI passed from a clean clone with an empty HOME at 1f76fc1 in 1,168 s and at c784b9e in 1,110 s |
+| Reply sequencer and funnel repair | an acknowledgment is first class when its port is empty in the cycle after its response handshake, and first-class acknowledgments start in response order; the fetch of a head whose write response was just taken goes ahead of the other ports and of the line turn, and a first-class acknowledgment may start in the cycle after another start (08b4028); `axi_bready` is held while a second-class acknowledgment waits; a failed read's pages are freed from the funnel's own list | bench at 702f21f: all twelve runs pass, the ack_latency run's case of three acknowledgments ending together gives 6 ready cycles (7 on the RTL of 245ee75), every other run at most 5, workload 982 and 985 words per 1,000 cycles; `make signoff-function` at 702f21f: coverage 99.87% of lines and 99.56% of branches, mutants pass with survivors 25, 28 and 29; `make eco-bench` and `make eco-signoff-function` at 702f21f: 16 of 16 runs, mutants pass with the same survivors; CI passed from a clean clone with an empty HOME at 1f76fc1 in 1,168 s and at c784b9e in 1,110 s and at d94aed3 in 1,061 s |
 | Base layout of the present RTL | run 50 from an empty build folder (RTL of 08b4028, flow of 5e03825), by `make place` and `make gds feed-points`, then `signoff run --record` and the own checks | final setup +0.208 ns at ss and hold +0.058 ns at ff, no slew pin, no antenna net; whole sign-off `SIGNOFF PASS rmap_target: 30 passed` (DRC 3,919 s, static drop 0.247%, runs/signoff.csv base rows renewed); scan shift (14,156 flops), four-state, floorplan (51.7% of the core), clock and current-density checks pass; rebuilt by run 52 (below) with equal databases up to the final stage |
 | Clock skew at ss | the tree stage's balancing reads the sinks behind the south trunk 0.40 ns earlier, since its estimate gives that trunk about twice its routed capacitance (5e03825) | run 48 (before the change): 0.801 ns at ss against 0.7 ns, the south tree's 442 sinks 0.42 ns early; on run 48's routed layout the same delay added by a derate gives 0.481 ns; run 50's final database on sign-off's parasitics: skew 0.373 ns at ss, 0.177 ns at tt, 0.135 ns at ff, latest sink 3.615 ns at ss (limit 3.8 ns), passed at every corner in both modes; the ECO revision of run 51 gives the same figures (`make eco-check-clock` on its sign-off parasitics) |
 | ECO revision of the present RTL | the committed ECO code and patches, laid on run 50's final database by `make eco` (run 51) | whole sign-off `SIGNOFF PASS rmap_target_eco: 31 passed` at 4822e38 (setup +0.208 ns at ss, hold +0.058 ns, DRC 4,447 s, 77 cells by sign-off's count, runs/signoff.csv ECO rows renewed); 80 cells added with the 3 antenna diodes and none moved, `eco_compare` passes (3,392 of 3,392 clock nets and 86,981 of 86,981 other nets keep their wires); scan shift (14,158 flops), four-state, utilization, damaged-input checks and `eco-check-clock` (skew 0.373 ns at ss, latest sink 3.615 ns) pass; not yet rebuilt by run 52 |
